@@ -5,7 +5,6 @@ module yee_current_buffer #(
   input  logic         clk,
   input  logic         reset,
   input  logic         test_enable,
-  input  logic         flushing,
   input  logic         flushing_next,
 
   input  logic [383:0] cur_data,
@@ -26,30 +25,35 @@ module yee_current_buffer #(
 
   assign push       = cur_valid && cur_ready && !discarding;
   assign stored     = push;
-  assign count_next = count + COUNT_BITS'(push) - COUNT_BITS'(pop && !flushing);
+  assign count_next = count + COUNT_BITS'(push) - COUNT_BITS'(pop && !discarding);
 
   yee_queue #(.WIDTH(384), .DEPTH(DEPTH)) u_queue (
     .clk         (clk),
     .reset       (reset),
     .test_enable (test_enable),
-    .flush       (flushing),
+    .flush       (discarding),
     .push        (push),
     .push_data   (cur_data),
-    .pop         (pop && !flushing),
+    .pop         (pop && !discarding),
     .head_data   (head_data),
     .head_valid  (),
     .count       (count)
   );
 
-  // In abort, clear and flush every beat is taken and dropped
+  // In abort, clear and flush every beat is taken and dropped. The discarding register is the flushing state, kept
+  // apart from the other units' copies so that it stays beside this buffer.
   always_ff @(posedge clk) begin
-    if (reset) begin
-      cur_ready  <= 1'b0;
+    if (reset)
+      cur_ready <= 1'b0;
+    else
+      cur_ready <= flushing_next || (count_next < COUNT_BITS'(DEPTH));
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
+    if (reset)
       discarding <= 1'b0;
-    end else begin
-      cur_ready  <= flushing_next || (count_next < COUNT_BITS'(DEPTH));
+    else
       discarding <= flushing_next;
-    end
   end
 
 endmodule

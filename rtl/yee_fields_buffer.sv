@@ -6,7 +6,7 @@ module yee_fields_buffer #(
   input  logic         clk,
   input  logic         reset,
   input  logic         test_enable,
-  input  logic         flushing,
+  input  logic         flushing_next,
 
   input  logic         b_write,
   input  logic [383:0] b_data,
@@ -35,6 +35,22 @@ module yee_fields_buffer #(
   logic [383:0]            b_part [DEPTH];
   logic [383:0]            e_part [DEPTH];
   logic                    load;
+  logic                    b_store;
+  logic                    e_store;
+
+  // The unit keeps its own copy of the flushing state, registered beside its loads, because one register for the
+  // whole tile could not reach them all within the cycle.
+  logic flushing;
+
+  (* keep *) always_ff @(posedge clk) begin
+    if (reset)
+      flushing <= 1'b0;
+    else
+      flushing <= flushing_next;
+  end
+
+  assign b_store = b_write && !flushing;
+  assign e_store = e_write && !flushing;
 
   assign load = (complete != '0) && (!fld_valid || fld_ready);
   assign sent = fld_valid && fld_ready;
@@ -46,11 +62,11 @@ module yee_fields_buffer #(
       complete     <= '0;
       fld_valid    <= 1'b0;
     end else begin
-      if (b_write)
+      if (b_store)
         b_pointer <= advance(b_pointer);
-      if (e_write)
+      if (e_store)
         e_pointer <= advance(e_pointer);
-      complete <= complete + COUNT_BITS'(e_write) - COUNT_BITS'(load);
+      complete <= complete + COUNT_BITS'(e_store) - COUNT_BITS'(load);
       if (load)
         fld_valid <= 1'b1;
       else if (fld_ready)
@@ -65,14 +81,14 @@ module yee_fields_buffer #(
 
     yee_clock_gate u_b_gate (
       .clock       (clk),
-      .enable      (b_write && b_pointer == POINTER_BITS'(j)),
+      .enable      (b_store && b_pointer == POINTER_BITS'(j)),
       .test_enable (test_enable),
       .gated_clock (b_clock)
     );
 
     yee_clock_gate u_e_gate (
       .clock       (clk),
-      .enable      (e_write && e_pointer == POINTER_BITS'(j)),
+      .enable      (e_store && e_pointer == POINTER_BITS'(j)),
       .test_enable (test_enable),
       .gated_clock (e_clock)
     );

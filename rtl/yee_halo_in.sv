@@ -10,7 +10,6 @@ module yee_halo_in #(
   input  logic         reset,
   input  logic         test_enable,
 
-  input  logic         flushing,
   input  logic         flushing_next,
   input  logic         flush_state_next,
   input  logic         open_b_faces,
@@ -41,6 +40,17 @@ module yee_halo_in #(
     return (face < 2) ? 7'd64 : 7'd32;
   endfunction
 
+  // The unit keeps its own copy of the flushing state, registered beside its loads, because one register for the
+  // whole tile could not reach them all within the cycle.
+  logic flushing;
+
+  (* keep *) always_ff @(posedge clk) begin
+    if (reset)
+      flushing <= 1'b0;
+    else
+      flushing <= flushing_next;
+  end
+
   // beat acceptance
   logic       discarding;
   logic       accept;
@@ -56,6 +66,8 @@ module yee_halo_in #(
   logic [6:0] beat_count [6];
   logic [5:0] window_open;
   logic [5:0] window_open_next;
+  logic [5:0] window_held;
+  logic [5:0] window_closing;
   logic [6:0] beat_count_next [6];
 
   for (genvar f = 0; f < 6; f++) begin : g_window
@@ -68,6 +80,10 @@ module yee_halo_in #(
     assign side_closed    = (f == 0) ? closed_minus : (f == 1) ? closed_plus : 1'b0;
     assign last_beat      = (beat_count[f] == face_total(f) - 7'd1);
     assign count_plus_one = beat_count[f] + 7'd1;
+
+    // the window in the next cycle unless a beat of this face closes it now
+    assign window_held[f]    = !flushing && (opening ? !side_closed : window_open[f]);
+    assign window_closing[f] = !opening && last_beat;
 
     always_comb begin
       beat_count_next[f]  = beat_count[f];
@@ -284,11 +300,13 @@ module yee_halo_in #(
   end
 
   // Ready comes from a register. An x or y face is offered only while the queue can take the beat that may be
-  // accepted now and a y beat in the next cycle.
-  logic room;
-  logic room_after_x;
-  logic room_after_y;
-  logic room_after_none;
+  // accepted now and a y beat in the next cycle. Everything but the accepted face is formed before the beat's face
+  // decode, because hin_face arrives late in the cycle.
+  logic       room;
+  logic       room_after_x;
+  logic       room_after_y;
+  logic       room_after_none;
+  logic [5:0] ready_held;
 
   assign room_after_none = ((POINTER_BITS+2)'(occupancy_next) + (POINTER_BITS+2)'(2))
                            <= (POINTER_BITS+2)'(LANDING_DEPTH);
@@ -299,6 +317,8 @@ module yee_halo_in #(
   assign room            = (accept_face[2] || accept_face[3]) ? room_after_y
                          : (accept_face[0] || accept_face[1]) ? room_after_x : room_after_none;
 
+  assign ready_held = flushing_next ? 6'd0 : window_held;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       hin_ready  <= 6'd0;
@@ -306,7 +326,8 @@ module yee_halo_in #(
     end else begin
       discarding <= flush_state_next;
       for (int f = 0; f < 6; f++)
-        hin_ready[f] <= flush_state_next || (!flushing_next && window_open_next[f] && (f >= 4 || room));
+        hin_ready[f] <= flush_state_next
+                        || (ready_held[f] && !(accept_face[f] && window_closing[f]) && (f >= 4 || room));
     end
   end
 
@@ -314,6 +335,8 @@ module yee_halo_in #(
     if (!reset) begin
       landing_overflow : assert (occupancy_next <= (POINTER_BITS+1)'(LANDING_DEPTH))
         else $error("yee_halo_in: landing queue overflow");
+      window_split : assert (window_open_next == (window_held & ~(accept_face & window_closing)))
+        else $error("yee_halo_in: early ready terms disagree with the window");
     end
   end
 

@@ -12,12 +12,10 @@ module yee_halo_out #(
   input  logic         clk,
   input  logic         reset,
   input  logic         test_enable,
-  input  logic         flushing,
+  input  logic         flushing_next,
 
-  input  logic         result_valid,
-  input  logic [7:0]   result_word,
   input  logic         result_half_e,
-  input  logic         result_x_open,
+  input  logic [2:0]   result_faces,
   input  logic [127:0] new_x,
   input  logic [127:0] new_y,
   input  logic [127:0] new_z,
@@ -36,6 +34,17 @@ module yee_halo_out #(
   input  logic [31:0]  check_now
 );
 
+  // The unit keeps its own copy of the flushing state, registered beside its loads, because one register for the
+  // whole tile could not reach them all within the cycle.
+  logic flushing;
+
+  (* keep *) always_ff @(posedge clk) begin
+    if (reset)
+      flushing <= 1'b0;
+    else
+      flushing <= flushing_next;
+  end
+
   // beats of the word
   logic pack_z;
   logic pack_y;
@@ -43,12 +52,9 @@ module yee_halo_out #(
   logic positive;
 
   assign positive = !result_half_e;
-  assign pack_z   = result_valid && !flushing &&
-                    (result_half_e ? (result_word[7:5] == 3'd0) : (result_word[7:5] == 3'd7));
-  assign pack_y   = result_valid && !flushing &&
-                    (result_half_e ? (result_word[4:2] == 3'd0) : (result_word[4:2] == 3'd7));
-  assign pack_x   = result_valid && !flushing && result_x_open &&
-                    (result_half_e ? (result_word[1:0] == 2'd0) : (result_word[1:0] == 2'd3));
+  assign pack_z   = result_faces[0] && !flushing;
+  assign pack_y   = result_faces[1] && !flushing;
+  assign pack_x   = result_faces[2] && !flushing;
 
   logic [63:0] x_cell;
   assign x_cell = result_half_e ? {new_z[31:0], new_y[31:0]} : {new_z[127:96], new_y[127:96]};
@@ -109,7 +115,7 @@ module yee_halo_out #(
     .test_enable (test_enable),
     .flush       (flushing),
     .push        (pack_z || pack_y || pack_x),
-    .push_data   ({positive, pack_x, pack_y, pack_z}),
+    .push_data   ({positive, result_faces}),
     .pop         (pop_order),
     .head_data   (order_head),
     .head_valid  (order_valid),

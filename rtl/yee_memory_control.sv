@@ -76,10 +76,9 @@ module yee_memory_control #(
   output logic         capture_curl_on,
   // word when its new values are complete: R + 4, or R + 5 with two lanes
   output logic         result_valid,
-  output logic [7:0]   result_word,
   output logic         result_half_e,
   output logic         result_curl_on,
-  output logic         result_x_open,
+  output logic [2:0]   result_faces,
 
   // latency check only: cycle stamp of the read, carried to the halo pack
   input  logic [31:0]  check_read_stamp,
@@ -115,6 +114,13 @@ module yee_memory_control #(
 
   function automatic logic [7:0] aux_word_address(input word_record r);
     return {!r.half_e, r.word[7:5], r.word[4:2], r.word[1:0] == 2'd3};
+  endfunction
+
+  // outgoing faces of the word: {x, y, z}
+  function automatic logic [2:0] faces(input word_record r);
+    faces[0] = r.half_e ? (r.word[7:5] == 3'd0) : (r.word[7:5] == 3'd7);
+    faces[1] = r.half_e ? (r.word[4:2] == 3'd0) : (r.word[4:2] == 3'd7);
+    faces[2] = r.x_open && (r.half_e ? (r.word[1:0] == 2'd0) : (r.word[1:0] == 2'd3));
   endfunction
 
   // Stages after the issue register: two fan-out stages (the second beside the ports), then R to R + 5. With two
@@ -442,10 +448,16 @@ module yee_memory_control #(
   assign capture_half_e       = at_capture.half_e;
   assign capture_curl_on      = at_capture.curl_on;
   assign result_valid         = stage_valid[RESULT];
-  assign result_word          = at_result.word;
   assign result_half_e        = at_result.half_e;
   assign result_curl_on       = at_result.curl_on;
-  assign result_x_open        = at_result.x_open;
+
+  // The halo pack decodes its faces one stage early, so its queue writes start from a register
+  always_ff @(posedge clk) begin
+    if (reset)
+      result_faces <= 3'b000;
+    else
+      result_faces <= stage_valid[RESULT - 1] ? faces(stage_word[RESULT - 1]) : 3'b000;
+  end
 
   // latency check only: stamp taken at the read edge and carried to the result
   logic [31:0] check_stamp [RESULT - READ + 1];

@@ -1,7 +1,8 @@
 // Run control and read front of the tile.
 // A run steps through the halo-only pass when one is due, then B and E half steps, each issuing its 256 words in
 // sweep order at most one a cycle. A word is issued only when everything it needs downstream is guaranteed, so the
-// pipeline after the decision never stalls. The y-face rows are prefetched in free halo-buffer cycles.
+// pipeline after the decision never stalls. The y-face rows are prefetched in free halo-buffer cycles. The position
+// flags of the candidate word are decoded when the position is set, so the decision starts from registers.
 module yee_sequencer #(
   parameter int LANES          = 2,
   parameter int FIELDS_CREDITS = 11,
@@ -31,7 +32,6 @@ module yee_sequencer #(
   output logic        aux_b_latest,
   output logic        step_done,
 
-  output logic        flushing,
   output logic        flushing_next,
   output logic        flush_state_next,
   output logic        open_b_faces,
@@ -91,35 +91,66 @@ module yee_sequencer #(
   logic [3:0]  wait_count;
   logic        stop_pending;
   logic [15:0] steps_run;
+  logic        flushing;
+
+  // position flags of a word in sweep order
+  typedef struct packed {
+    logic first_word;
+    logic last_word;
+    logic first_plane;
+    logic last_plane;
+    logic plane_start;
+    logic first_row;
+    logic row_end;
+    logic edge_word;
+  } position_flags;
+
+  function automatic position_flags decode(input logic [7:0] at);
+    decode.first_word  = (at == 8'd0);
+    decode.last_word   = (at == 8'd255);
+    decode.first_plane = (at[7:5] == 3'd0);
+    decode.last_plane  = (at[7:5] == 3'd7);
+    decode.plane_start = (at[4:0] == 5'd0);
+    decode.first_row   = (at[4:2] == 3'd0);
+    decode.row_end     = (at[4:0] == 5'd3);
+    decode.edge_word   = (at[1:0] == 2'd0);
+  endfunction
+
+  localparam position_flags FIRST_FLAGS = decode(8'd0);
+
+  // Open x sides, registered here from the register file a cycle late. PML_CFG is written only in idle and
+  // flush, and a START needs an access of its own, so the copies have settled before any word is issued.
+  logic open_minus;
+  logic open_plus;
+
+  always_ff @(posedge clk) begin
+    open_minus <= !closed_minus;
+    open_plus  <= !closed_plus;
+  end
 
   // candidate word
-  logic [2:0] plane_index;
-  logic       first_row;
-  logic       edge_word;
-  logic       first_plane;
-  logic       last_plane;
-  logic       plane_start;
-  logic       x_open;
-  logic       beat_z;
-  logic       beat_y;
-  logic       beat_x;
-  logic [1:0] beat_count;
-  logic [7:0] word;
-  logic       fields_on;
+  position_flags flags;
+  position_flags next_flags;
+  logic [2:0]    plane_index;
+  logic          x_open;
+  logic          beat_z;
+  logic          beat_y;
+  logic          beat_x;
+  logic [1:0]    beat_count;
+  logic [1:0]    beat_count_zy;
+  logic [7:0]    word;
+  logic          fields_on;
 
-  assign plane_index = position[7:5];
-  assign first_row   = (position[4:2] == 3'd0);
-  assign edge_word   = (position[1:0] == 2'd0);
-  assign first_plane = (plane_index == 3'd0);
-  assign last_plane  = (plane_index == 3'd7);
-  assign plane_start = (position[4:0] == 5'd0);
-  assign x_open      = half_e ? !closed_minus : !closed_plus;
-  assign beat_z      = first_plane;
-  assign beat_y      = first_row;
-  assign beat_x      = edge_word && x_open;
-  assign beat_count  = {1'b0, beat_z} + {1'b0, beat_y} + {1'b0, beat_x};
-  assign word        = half_e ? position : ~position;
-  assign fields_on   = half_e && curl_on;
+  assign next_flags    = decode(position + 8'd1);
+  assign plane_index   = position[7:5];
+  assign x_open        = half_e ? open_minus : open_plus;
+  assign beat_z        = flags.first_plane;
+  assign beat_y        = flags.first_row;
+  assign beat_x        = flags.edge_word && x_open;
+  assign beat_count_zy = {1'b0, beat_z} + {1'b0, beat_y};
+  assign beat_count    = beat_count_zy + {1'b0, beat_x};
+  assign word          = half_e ? position : ~position;
+  assign fields_on     = half_e && curl_on;
 
   // credits and the halo promise
   logic [4:0] promise;
@@ -129,11 +160,15 @@ module yee_sequencer #(
   logic [3:0] fields_outstanding;
   logic [3:0] current_available;
   logic [4:0] promise_base;
-  logic [4:0] promise_worst;
+  logic [3:0] promise_fits;
 
-  assign promise_base  = (promise < 5'(PIPELINE_SLOTS)) ? 5'(PIPELINE_SLOTS) : promise;
-  assign promise_worst = (promise + 5'(READ_SLOTS) < 5'(PIPELINE_SLOTS)) ? 5'(PIPELINE_SLOTS)
-                         : promise + 5'(READ_SLOTS);
+  assign promise_base = (promise < 5'(PIPELINE_SLOTS)) ? 5'(PIPELINE_SLOTS) : promise;
+
+  // Whether a word with k beats still leaves in time if the link stalls during its read. A word whose beats start
+  // at the pipeline floor always fits (PIPELINE_SLOTS + 3 is within LATEST_SLOT), so only the backlog is compared.
+  for (genvar k = 0; k < 4; k++) begin : g_fits
+    assign promise_fits[k] = promise <= 5'(LATEST_SLOT - READ_SLOTS - k);
+  end
 
   // prefetch of the y-face rows
   logic       prefetch_half;
@@ -148,7 +183,7 @@ module yee_sequencer #(
 
   assign prefetch_landed   = prefetch_half ? face_landed[2] : face_landed[3];
   // A plane's first word waits for the prefetch, so its own x read cannot be in the way
-  assign prefetch_conflict = sweeping && curl_on && edge_word && x_open && !plane_start;
+  assign prefetch_conflict = sweeping && curl_on && beat_x && !flags.plane_start;
   assign prefetch_now      = (state == RUN) && !prefetch_count[3] && prefetch_free && prefetch_landed
                              && !prefetch_conflict;
   assign prefetch_k        = prefetch_count[2:1];
@@ -164,11 +199,11 @@ module yee_sequencer #(
   logic fields_ok;
   logic issue_now;
 
-  assign first_ok   = (position != 8'd0) || !curl_on ||
+  assign first_ok   = !flags.first_word || !curl_on ||
                       (half_e ? (face_landed[0] && face_landed[2]) : (face_landed[1] && face_landed[3]));
-  assign plane_ok   = !plane_start || !curl_on || prefetch_count[3];
-  assign staged_ok  = !last_plane || (half_e ? face_landed[5] : face_landed[4]);
-  assign promise_ok = (promise_worst + 5'(beat_count)) <= 5'(LATEST_SLOT);
+  assign plane_ok   = !flags.plane_start || !curl_on || prefetch_count[3];
+  assign staged_ok  = !flags.last_plane || (half_e ? face_landed[5] : face_landed[4]);
+  assign promise_ok = beat_x ? promise_fits[beat_count_zy + 2'd1] : promise_fits[beat_count_zy];
   assign credits_ok = ((z_outstanding + 4'(beat_z)) <= 4'(Z_CREDITS))
                       && ((y_outstanding + 4'(beat_y)) <= 4'(Y_CREDITS))
                       && ((x_outstanding + 4'(beat_x)) <= 4'(X_CREDITS));
@@ -176,15 +211,19 @@ module yee_sequencer #(
   assign issue_now  = (state == RUN) && sweeping && !word_gap && first_ok && plane_ok && staged_ok && promise_ok
                       && credits_ok && fields_ok;
 
-  // promise update: slots move one cycle closer, and a beat held in hout pushes every promise back
+  // Promise update: slots move one cycle closer, and a beat held in hout pushes every promise back. Both outcomes
+  // of the decision are formed first and the decision picks one.
+  logic       link_stall;
   logic [4:0] promise_issued;
-  logic       promise_slip;
+  logic [4:0] promise_if_issued;
+  logic [4:0] promise_if_held;
   logic [4:0] promise_next;
 
-  assign promise_issued = (issue_now && beat_count != 2'd0) ? promise_base + 5'(beat_count) : promise;
-  assign promise_slip   = hout_valid && !hout_ready && (promise_issued != 5'd0);
-  assign promise_next   = (promise_issued == 5'd0 && !promise_slip) ? 5'd0
-                          : promise_issued + 5'(promise_slip) - 5'd1;
+  assign link_stall        = hout_valid && !hout_ready;
+  assign promise_issued    = promise_base + 5'(beat_count);
+  assign promise_if_issued = link_stall ? promise_issued : promise_issued - 5'd1;
+  assign promise_if_held   = (promise == 5'd0) ? 5'd0 : link_stall ? promise : promise - 5'd1;
+  assign promise_next      = (issue_now && beat_count != 2'd0) ? promise_if_issued : promise_if_held;
 
   // run control
   logic end_of_step;
@@ -197,6 +236,7 @@ module yee_sequencer #(
       curl_on           <= 1'b1;
       sweeping          <= 1'b0;
       position          <= 8'd0;
+      flags             <= FIRST_FLAGS;
       wait_count        <= 4'd0;
       stop_pending      <= 1'b0;
       steps_run         <= 16'd0;
@@ -230,6 +270,7 @@ module yee_sequencer #(
             state        <= RUN;
             sweeping     <= 1'b1;
             position     <= 8'd0;
+            flags        <= FIRST_FLAGS;
             stop_pending <= 1'b0;
             steps_run    <= 16'd0;
             if (!halo_pass_done) begin
@@ -257,7 +298,8 @@ module yee_sequencer #(
 
             if (issue_now) begin
               position <= position + 8'd1;
-              if (position == 8'd255) begin
+              flags    <= next_flags;
+              if (flags.last_word) begin
                 sweeping   <= 1'b0;
                 wait_count <= 4'd0;
               end
@@ -268,6 +310,7 @@ module yee_sequencer #(
               wait_count <= wait_count + 4'd1;
               if (wait_count == 4'(DRAIN_CYCLES - 1)) begin
                 position <= 8'd0;
+                flags    <= FIRST_FLAGS;
                 if (halo_pass_running) begin
                   halo_pass_running <= 1'b0;
                   halo_pass_done    <= 1'b1;
@@ -343,7 +386,17 @@ module yee_sequencer #(
     end
   end
 
-  // credit counters
+  // Credit counters. The issue decision and the port handshakes both come late in the cycle, so each counter forms
+  // its value one up and one down first and lets them choose.
+  function automatic logic [3:0] counted(input logic [3:0] count, input logic up, input logic down);
+    if (up && !down)
+      return count + 4'd1;
+    else if (down && !up)
+      return count - 4'd1;
+    else
+      return count;
+  endfunction
+
   always_ff @(posedge clk) begin
     if (reset || flushing) begin
       promise            <= 5'd0;
@@ -354,11 +407,11 @@ module yee_sequencer #(
       current_available  <= 4'd0;
     end else begin
       promise            <= promise_next;
-      z_outstanding      <= z_outstanding + 4'(issue_now && beat_z) - 4'(z_sent);
-      y_outstanding      <= y_outstanding + 4'(issue_now && beat_y) - 4'(y_sent);
-      x_outstanding      <= x_outstanding + 4'(issue_now && beat_x) - 4'(x_sent);
-      fields_outstanding <= fields_outstanding + 4'(issue_now && fields_on) - 4'(fields_sent);
-      current_available  <= current_available + 4'(current_stored) - 4'(issue_now && fields_on);
+      z_outstanding      <= counted(z_outstanding, issue_now && beat_z, z_sent);
+      y_outstanding      <= counted(y_outstanding, issue_now && beat_y, y_sent);
+      x_outstanding      <= counted(x_outstanding, issue_now && beat_x, x_sent);
+      fields_outstanding <= counted(fields_outstanding, issue_now && fields_on, fields_sent);
+      current_available  <= counted(current_available, current_stored, issue_now && fields_on);
     end
   end
 
@@ -372,12 +425,12 @@ module yee_sequencer #(
       row_issued <= 1'b0;
     end else begin
       word_gap   <= (WORD_CYCLES == 2) && issue_now;
-      row_issued <= issue_now && curl_on && position[4:0] == 5'd3;
+      row_issued <= issue_now && curl_on && flags.row_end;
     end
   end
 
   // The prefetch may overwrite the register once the last word of a first row has taken its values
-  assign row_done = (WORD_CYCLES == 2) ? row_issued : (issue_now && curl_on && position[4:0] == 5'd3);
+  assign row_done = (WORD_CYCLES == 2) ? row_issued : (issue_now && curl_on && flags.row_end);
 
   // prefetch target: the next plane in sweep order whose first row takes halo values
   always_ff @(posedge clk) begin
@@ -391,11 +444,11 @@ module yee_sequencer #(
         prefetch_count <= prefetch_count + 4'd1;
       if (row_done)
         prefetch_free <= 1'b1;
-      if (issue_now && curl_on && plane_start) begin
+      if (issue_now && curl_on && flags.plane_start) begin
         prefetch_count <= 4'd0;
         prefetch_free  <= 1'b0;
         prefetch_plane <= plane_index + 3'd1;
-        if (last_plane)
+        if (flags.last_plane)
           prefetch_half <= !half_e;
       end
     end
@@ -425,9 +478,17 @@ module yee_sequencer #(
 
   // status
   assign half_step = half_e;
-  assign flushing  = (state == ABORT) || (state == CLEAR) || (state == FLUSH);
 
-  // The same flags one cycle ahead, for the ready registers of the input ports
+  // Flushing comes from a register set from its own next value, so the credit resets start from a flop. The units
+  // keep copies of their own.
+  (* keep *) always_ff @(posedge clk) begin
+    if (reset)
+      flushing <= 1'b0;
+    else
+      flushing <= flushing_next;
+  end
+
+  // The flags one cycle ahead, also for the ready registers of the input ports
   assign flushing_next    = ((state == IDLE) && (abort || clear)) || ((state == RUN) && abort)
                             || (state == ABORT) || (state == CLEAR) || ((state == FLUSH) && (clear || !release_run));
   assign flush_state_next = ((state == FLUSH) && !clear && !release_run)
@@ -436,10 +497,18 @@ module yee_sequencer #(
 
   always @(posedge clk) begin
     if (!reset) begin
-      prefetch_overlap : assert (!(prefetch_now && issue_now && edge_word && x_open && curl_on))
+      prefetch_overlap : assert (!(prefetch_now && issue_now && beat_x && curl_on))
         else $error("yee_sequencer: prefetch and x read in one cycle");
+      promise_floor : assert (PIPELINE_SLOTS + 3 <= LATEST_SLOT)
+        else $error("yee_sequencer: a word at the pipeline floor would miss the latency bound");
       promise_bound : assert (promise <= 5'(LATEST_SLOT))
         else $error("yee_sequencer: halo promise beyond the latency bound");
+      position_decoded : assert (flags == decode(position))
+        else $error("yee_sequencer: position flags out of step with the position");
+      flushing_decoded : assert (flushing == ((state == ABORT) || (state == CLEAR) || (state == FLUSH)))
+        else $error("yee_sequencer: flushing register out of step with the state");
+      open_sides_settled : assert (state != RUN || (open_minus == !closed_minus && open_plus == !closed_plus))
+        else $error("yee_sequencer: PML_CFG changed during a run");
     end
   end
 

@@ -4,7 +4,9 @@
 // from the same or the previous word, y from a four-word row delay and z from the plane delays, and halo values take
 // their place at the brick faces. With two lanes a word takes two cycles.
 module yee_stencil #(
-  parameter int LANES = 2
+  parameter int LANES              = 2,
+  parameter int SELECT_COPIES      = 1,
+  parameter int COEFFICIENT_COPIES = 1
 ) (
   input  logic         clk,
   input  logic         reset,
@@ -40,8 +42,8 @@ module yee_stencil #(
   output logic [127:0] plane_b_write_data,
   output logic [383:0] fields_b_part,
 
-  output logic [LANES-1:0][2:0] lane_curl_e,
-  output logic [LANES-1:0][2:0] lane_curl_b,
+  output logic [LANES-1:0][SELECT_COPIES-1:0][2:0] lane_curl_e,
+  output logic [LANES-1:0][SELECT_COPIES-1:0][2:0] lane_curl_b,
   output logic [31:0]  lane_own [LANES][3],
   output logic [31:0]  lane_upper1 [LANES][3],
   output logic [31:0]  lane_lower1 [LANES][3],
@@ -50,7 +52,7 @@ module yee_stencil #(
   output logic [31:0]  lane_current [LANES][3],
   output logic [31:0]  lane_aux [LANES][2],
   output logic         lane_slab [LANES],
-  output logic [14:0]  lane_coefficient [LANES]
+  output logic [LANES-1:0][COEFFICIENT_COPIES-1:0][14:0] lane_coefficient
 );
 
   // Read selects, registered at R from the word one stage earlier. Each group of 128 read-data bits gets its own
@@ -360,50 +362,72 @@ module yee_stencil #(
 
   // lane operands, registered at R + 2 (and R + 3 for the second half of a word)
   for (genvar j = 0; j < LANES; j++) begin : g_lane
-    // Each component of a lane has its own copy of the cell choice, since the components sit under different
-    // macro pairs.
-    logic [2:0] lane_second;
+    // Every 32-bit operand of a lane has its own copy of the cell choice, and the auxiliaries, slab and coefficient
+    // one more, because one copy for a whole component had to cross the macro row to reach its loads.
+    logic [2:0][5:0] lane_second;
+    logic            aux_second;
 
     if (LANES == 4) begin : g_whole_word
-      assign lane_second = 3'b000;
+      assign lane_second = '0;
+      assign aux_second  = 1'b0;
     end else begin : g_half_words
       for (genvar c = 0; c < 3; c++) begin : g_component
-        (* keep *) always_ff @(posedge clk) begin
-          if (reset)
-            lane_second[c] <= 1'b0;
-          else
-            lane_second[c] <= capture_valid;
+        for (genvar k = 0; k < 6; k++) begin : g_operand
+          (* keep *) always_ff @(posedge clk) begin
+            if (reset)
+              lane_second[c][k] <= 1'b0;
+            else
+              lane_second[c][k] <= capture_valid;
+          end
         end
+      end
+
+      (* keep *) always_ff @(posedge clk) begin
+        if (reset)
+          aux_second <= 1'b0;
+        else
+          aux_second <= capture_valid;
       end
     end
 
     for (genvar c = 0; c < 3; c++) begin : g_component
-      logic [1:0] source_cell;
-      assign source_cell = 2'(j) + {lane_second[c], 1'b0};
+      // source cells of own, upper1, lower1, upper2, lower2 and current
+      logic [1:0] source_cell [6];
 
-      always_ff @(posedge clk) begin
-        lane_own[j][c]     <= cell_own[source_cell][c];
-        lane_upper1[j][c]  <= cell_upper1[source_cell][c];
-        lane_lower1[j][c]  <= cell_lower1[source_cell][c];
-        lane_upper2[j][c]  <= cell_upper2[source_cell][c];
-        lane_lower2[j][c]  <= cell_lower2[source_cell][c];
-        lane_current[j][c] <= current_head[128*c + 32*source_cell +: 32];
+      for (genvar k = 0; k < 6; k++) begin : g_operand
+        assign source_cell[k] = 2'(j) + {lane_second[c][k], 1'b0};
       end
 
-      (* keep *) always_ff @(posedge clk) begin
-        lane_curl_e[j][c] <= word_curl_on && word_half_e;
-        lane_curl_b[j][c] <= word_curl_on && !word_half_e;
+      always_ff @(posedge clk) begin
+        lane_own[j][c]     <= cell_own[source_cell[0]][c];
+        lane_upper1[j][c]  <= cell_upper1[source_cell[1]][c];
+        lane_lower1[j][c]  <= cell_lower1[source_cell[2]][c];
+        lane_upper2[j][c]  <= cell_upper2[source_cell[3]][c];
+        lane_lower2[j][c]  <= cell_lower2[source_cell[4]][c];
+        lane_current[j][c] <= current_head[128*c + 32*source_cell[5] +: 32];
+      end
+
+      for (genvar k = 0; k < SELECT_COPIES; k++) begin : g_select_copy
+        (* keep *) always_ff @(posedge clk) begin
+          lane_curl_e[j][k][c] <= word_curl_on && word_half_e;
+          lane_curl_b[j][k][c] <= word_curl_on && !word_half_e;
+        end
       end
     end
 
     logic [1:0] lane_cell;
-    assign lane_cell = 2'(j) + {lane_second[1], 1'b0};
+    assign lane_cell = 2'(j) + {aux_second, 1'b0};
 
     always_ff @(posedge clk) begin
-      lane_aux[j][0]      <= capture_aux[0][32*lane_cell +: 32];
-      lane_aux[j][1]      <= capture_aux[1][32*lane_cell +: 32];
-      lane_slab[j]        <= cell_slab[lane_cell];
-      lane_coefficient[j] <= coefficients[15*cell_depth[lane_cell] +: 15];
+      lane_aux[j][0] <= capture_aux[0][32*lane_cell +: 32];
+      lane_aux[j][1] <= capture_aux[1][32*lane_cell +: 32];
+      lane_slab[j]   <= cell_slab[lane_cell];
+    end
+
+    for (genvar k = 0; k < COEFFICIENT_COPIES; k++) begin : g_coefficient_copy
+      (* keep *) always_ff @(posedge clk) begin
+        lane_coefficient[j][k] <= coefficients[15*cell_depth[lane_cell] +: 15];
+      end
     end
   end
 

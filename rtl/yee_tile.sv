@@ -42,6 +42,10 @@ module yee_tile #(
   output logic [15:0]  scan_out
 );
 
+  // Copies of the lanes' half-step selects (one for each operand group) and coefficients (y and z damping)
+  localparam int LANE_SELECT_COPIES      = 7;
+  localparam int LANE_COEFFICIENT_COPIES = 2;
+
   // Queue sizes. The sequencer hands out exactly these as credits, so no queue can overflow.
   localparam int HALO_Z_DEPTH  = 8;
   localparam int HALO_Y_DEPTH  = 4;
@@ -154,7 +158,6 @@ module yee_tile #(
   );
 
   // sequencer
-  logic       flushing;
   logic       flushing_next;
   logic       flush_state_next;
   logic       open_b_faces;
@@ -204,7 +207,6 @@ module yee_tile #(
     .aux_e_latest      (aux_e_latest),
     .aux_b_latest      (aux_b_latest),
     .step_done         (step_done),
-    .flushing          (flushing),
     .flushing_next     (flushing_next),
     .flush_state_next  (flush_state_next),
     .open_b_faces      (open_b_faces),
@@ -246,7 +248,6 @@ module yee_tile #(
     .clk             (clk),
     .reset           (reset),
     .test_enable     (scan_en),
-    .flushing         (flushing),
     .flushing_next    (flushing_next),
     .flush_state_next (flush_state_next),
     .open_b_faces    (open_b_faces),
@@ -305,10 +306,9 @@ module yee_tile #(
   logic         capture_half_e;
   logic         capture_curl_on;
   logic         result_valid;
-  logic [7:0]   result_word;
   logic         result_half_e;
   logic         result_curl_on;
-  logic         result_x_open;
+  logic [2:0]   result_faces;
   logic [31:0]  check_read_stamp;
   logic [31:0]  check_result_stamp;
 
@@ -371,10 +371,9 @@ module yee_tile #(
     .capture_half_e       (capture_half_e),
     .capture_curl_on      (capture_curl_on),
     .result_valid         (result_valid),
-    .result_word          (result_word),
     .result_half_e        (result_half_e),
     .result_curl_on       (result_curl_on),
-    .result_x_open        (result_x_open),
+    .result_faces         (result_faces),
     .check_read_stamp     (check_read_stamp),
     .check_result_stamp   (check_result_stamp)
   );
@@ -431,7 +430,6 @@ module yee_tile #(
     .clk         (clk),
     .reset       (reset),
     .test_enable   (scan_en),
-    .flushing      (flushing),
     .flushing_next (flushing_next),
     .cur_data    (cur_data),
     .cur_valid   (cur_valid),
@@ -443,8 +441,8 @@ module yee_tile #(
 
   // stencil
   logic [383:0] fields_b_part;
-  logic [LANES-1:0][2:0] lane_curl_e;
-  logic [LANES-1:0][2:0] lane_curl_b;
+  logic [LANES-1:0][LANE_SELECT_COPIES-1:0][2:0] lane_curl_e;
+  logic [LANES-1:0][LANE_SELECT_COPIES-1:0][2:0] lane_curl_b;
   logic [31:0]  lane_own [LANES][3];
   logic [31:0]  lane_upper1 [LANES][3];
   logic [31:0]  lane_lower1 [LANES][3];
@@ -453,10 +451,12 @@ module yee_tile #(
   logic [31:0]  lane_current [LANES][3];
   logic [31:0]  lane_aux [LANES][2];
   logic         lane_slab [LANES];
-  logic [14:0]  lane_coefficient [LANES];
+  logic [LANES-1:0][LANE_COEFFICIENT_COPIES-1:0][14:0] lane_coefficient;
 
   yee_stencil #(
-    .LANES (LANES)
+    .LANES              (LANES),
+    .SELECT_COPIES      (LANE_SELECT_COPIES),
+    .COEFFICIENT_COPIES (LANE_COEFFICIENT_COPIES)
   ) u_stencil (
     .clk                  (clk),
     .reset                (reset),
@@ -506,7 +506,10 @@ module yee_tile #(
   logic [32*LANES-1:0] lane_new_aux_z;
 
   for (genvar i = 0; i < LANES; i++) begin : g_lane
-    yee_update_lane u_lane (
+    yee_update_lane #(
+      .SELECT_COPIES      (LANE_SELECT_COPIES),
+      .COEFFICIENT_COPIES (LANE_COEFFICIENT_COPIES)
+    ) u_lane (
       .clk         (clk),
       .curl_e      (lane_curl_e[i]),
       .curl_b      (lane_curl_b[i]),
@@ -576,10 +579,10 @@ module yee_tile #(
     .clk         (clk),
     .reset       (reset),
     .test_enable (scan_en),
-    .flushing    (flushing),
-    .b_write     (capture_valid && capture_half_e && capture_curl_on && !flushing),
+    .flushing_next (flushing_next),
+    .b_write     (capture_valid && capture_half_e && capture_curl_on),
     .b_data      (fields_b_part),
-    .e_write     (result_valid && result_half_e && result_curl_on && !flushing),
+    .e_write     (result_valid && result_half_e && result_curl_on),
     .e_data      ({new_z, new_y, new_x}),
     .fld_data    (fld_data),
     .fld_valid   (fld_valid),
@@ -599,11 +602,9 @@ module yee_tile #(
     .clk                (clk),
     .reset              (reset),
     .test_enable        (scan_en),
-    .flushing           (flushing),
-    .result_valid       (result_valid),
-    .result_word        (result_word),
+    .flushing_next      (flushing_next),
     .result_half_e      (result_half_e),
-    .result_x_open      (result_x_open),
+    .result_faces       (result_faces),
     .new_x              (new_x),
     .new_y              (new_y),
     .new_z              (new_z),

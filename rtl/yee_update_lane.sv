@@ -3,11 +3,15 @@
 // x part of the auxiliary curl. The second stage adds them in a carry-save tree and one carry-propagate add per
 // result. Results are modulo 2^32, so only the curl sums and the auxiliary difference keep a 33rd bit.
 // The half-step selects come decoded and registered, one pair for each component, because the three components sit
-// under different macro pairs.
-module yee_update_lane (
+// under different macro pairs. The tile gives every operand group its own copy of them, and the y and z damping their
+// own copy of the coefficient, so that no select register drives a whole component.
+module yee_update_lane #(
+  parameter int SELECT_COPIES      = 1,
+  parameter int COEFFICIENT_COPIES = 1
+) (
   input  logic        clk,
-  input  logic [2:0]  curl_e,
-  input  logic [2:0]  curl_b,
+  input  logic [SELECT_COPIES-1:0][2:0] curl_e,
+  input  logic [SELECT_COPIES-1:0][2:0] curl_b,
   input  logic [31:0] own_x,
   input  logic [31:0] own_y,
   input  logic [31:0] own_z,
@@ -29,7 +33,7 @@ module yee_update_lane (
   input  logic [31:0] aux_y,
   input  logic [31:0] aux_z,
   input  logic        slab,
-  input  logic [14:0] coefficient,
+  input  logic [COEFFICIENT_COPIES-1:0][14:0] coefficient,
   output logic [31:0] new_x,
   output logic [31:0] new_y,
   output logic [31:0] new_z,
@@ -63,20 +67,33 @@ module yee_update_lane (
     return {majority[31:0], carry_in, sum};
   endfunction
 
-  // coefficient fields
-  logic [4:0] first_shift;
-  logic       first_sign;
-  logic       first_on;
-  logic [4:0] second_shift;
-  logic       second_sign;
-  logic       second_on;
+  // select copies: the four curl operands, own less current, damping, and the auxiliary curl
+  localparam int PLUS_FIRST   = 0 % SELECT_COPIES;
+  localparam int MINUS_FIRST  = 1 % SELECT_COPIES;
+  localparam int MINUS_SECOND = 2 % SELECT_COPIES;
+  localparam int PLUS_SECOND  = 3 % SELECT_COPIES;
+  localparam int BASE         = 4 % SELECT_COPIES;
+  localparam int DAMPING      = 5 % SELECT_COPIES;
+  localparam int AUXILIARY    = 6 % SELECT_COPIES;
+  localparam int AT_Z         = 1 % COEFFICIENT_COPIES;
 
-  assign first_shift  = coefficient[4:0];
-  assign first_sign   = coefficient[5];
-  assign first_on     = coefficient[6];
-  assign second_shift = coefficient[12:8];
-  assign second_sign  = coefficient[13];
-  assign second_on    = coefficient[14];
+  // coefficient fields, for y and for z
+  logic [4:0] first_shift [2];
+  logic       first_sign [2];
+  logic       first_on [2];
+  logic [4:0] second_shift [2];
+  logic       second_sign [2];
+  logic       second_on [2];
+
+  for (genvar a = 0; a < 2; a++) begin : g_coefficient
+    localparam int COPY = (a == 0) ? 0 : AT_Z;
+    assign first_shift[a]  = coefficient[COPY][4:0];
+    assign first_sign[a]   = coefficient[COPY][5];
+    assign first_on[a]     = coefficient[COPY][6];
+    assign second_shift[a] = coefficient[COPY][12:8];
+    assign second_sign[a]  = coefficient[COPY][13];
+    assign second_on[a]    = coefficient[COPY][14];
+  end
 
   // stage 1: curl sums
   // The B half step subtracts h, so it swaps each difference to form -(d1 - d2) here. Then -h is the shifted sum
@@ -99,14 +116,14 @@ module yee_update_lane (
   assign lower2 = '{lower2_x, lower2_y, lower2_z};
 
   for (genvar c = 0; c < 3; c++) begin : g_curl
-    assign plus_first[c]   = curl_e[c] ? {upper1[c][31], upper1[c]}
-                           : curl_b[c] ? {lower1[c][31], lower1[c]} : 33'd0;
-    assign minus_first[c]  = curl_e[c] ? {lower1[c][31], lower1[c]}
-                           : curl_b[c] ? {upper1[c][31], upper1[c]} : 33'd0;
-    assign minus_second[c] = curl_e[c] ? {upper2[c][31], upper2[c]}
-                           : curl_b[c] ? {lower2[c][31], lower2[c]} : 33'd0;
-    assign plus_second[c]  = curl_e[c] ? {lower2[c][31], lower2[c]}
-                           : curl_b[c] ? {upper2[c][31], upper2[c]} : 33'd0;
+    assign plus_first[c]   = curl_e[PLUS_FIRST][c] ? {upper1[c][31], upper1[c]}
+                           : curl_b[PLUS_FIRST][c] ? {lower1[c][31], lower1[c]} : 33'd0;
+    assign minus_first[c]  = curl_e[MINUS_FIRST][c] ? {lower1[c][31], lower1[c]}
+                           : curl_b[MINUS_FIRST][c] ? {upper1[c][31], upper1[c]} : 33'd0;
+    assign minus_second[c] = curl_e[MINUS_SECOND][c] ? {upper2[c][31], upper2[c]}
+                           : curl_b[MINUS_SECOND][c] ? {lower2[c][31], lower2[c]} : 33'd0;
+    assign plus_second[c]  = curl_e[PLUS_SECOND][c] ? {lower2[c][31], lower2[c]}
+                           : curl_b[PLUS_SECOND][c] ? {upper2[c][31], upper2[c]} : 33'd0;
     assign curl_level1[c]  = carry_save(plus_first[c], ~minus_first[c], ~minus_second[c], 1'b1);
     assign curl_level2[c]  = carry_save(curl_level1[c][32:0], curl_level1[c][65:33], plus_second[c], 1'b1);
     assign curl_sum[c]     = curl_level2[c][32:0] + curl_level2[c][65:33];
@@ -117,9 +134,9 @@ module yee_update_lane (
   logic [31:0] base_y;
   logic [31:0] base_z;
 
-  assign base_x = own_x - (curl_e[0] ? current_x : 32'd0);
-  assign base_y = own_y - (curl_e[1] ? current_y : 32'd0);
-  assign base_z = own_z - (curl_e[2] ? current_z : 32'd0);
+  assign base_x = own_x - (curl_e[BASE][0] ? current_x : 32'd0);
+  assign base_y = own_y - (curl_e[BASE][1] ? current_y : 32'd0);
+  assign base_z = own_z - (curl_e[BASE][2] ? current_z : 32'd0);
 
   // stage 1: damping
   logic        damp_first;
@@ -131,25 +148,25 @@ module yee_update_lane (
   logic [31:0] damp_first_z;
   logic [31:0] damp_second_z;
 
-  assign damp_first       = slab & (curl_e[1] | curl_b[1]) & first_on;
-  assign damp_second      = slab & (curl_e[1] | curl_b[1]) & second_on;
-  assign damp_first_at_z  = slab & (curl_e[2] | curl_b[2]) & first_on;
-  assign damp_second_at_z = slab & (curl_e[2] | curl_b[2]) & second_on;
-  assign damp_first_y     = damping_term(aux_y, damp_first, !first_sign, first_shift);
-  assign damp_second_y    = damping_term(aux_y, damp_second, !second_sign, second_shift);
-  assign damp_first_z     = damping_term(aux_z, damp_first_at_z, !first_sign, first_shift);
-  assign damp_second_z    = damping_term(aux_z, damp_second_at_z, !second_sign, second_shift);
+  assign damp_first       = slab & (curl_e[DAMPING][1] | curl_b[DAMPING][1]) & first_on[0];
+  assign damp_second      = slab & (curl_e[DAMPING][1] | curl_b[DAMPING][1]) & second_on[0];
+  assign damp_first_at_z  = slab & (curl_e[DAMPING][2] | curl_b[DAMPING][2]) & first_on[1];
+  assign damp_second_at_z = slab & (curl_e[DAMPING][2] | curl_b[DAMPING][2]) & second_on[1];
+  assign damp_first_y     = damping_term(aux_y, damp_first, !first_sign[0], first_shift[0]);
+  assign damp_second_y    = damping_term(aux_y, damp_second, !second_sign[0], second_shift[0]);
+  assign damp_first_z     = damping_term(aux_z, damp_first_at_z, !first_sign[1], first_shift[1]);
+  assign damp_second_z    = damping_term(aux_z, damp_second_at_z, !second_sign[1], second_shift[1]);
 
   // stage 1: x part of the curl for the auxiliaries, with the sign of its update equation
   logic [32:0] aux_difference_y;
   logic [32:0] aux_difference_z;
 
-  assign aux_difference_y = !slab     ? 33'd0 :
-                            curl_e[1] ? {lower2_y[31], lower2_y} - {upper2_y[31], upper2_y} :
-                            curl_b[1] ? {upper2_y[31], upper2_y} - {lower2_y[31], lower2_y} : 33'd0;
-  assign aux_difference_z = !slab     ? 33'd0 :
-                            curl_e[2] ? {upper1_z[31], upper1_z} - {lower1_z[31], lower1_z} :
-                            curl_b[2] ? {lower1_z[31], lower1_z} - {upper1_z[31], upper1_z} : 33'd0;
+  assign aux_difference_y = !slab                ? 33'd0 :
+                            curl_e[AUXILIARY][1] ? {lower2_y[31], lower2_y} - {upper2_y[31], upper2_y} :
+                            curl_b[AUXILIARY][1] ? {upper2_y[31], upper2_y} - {lower2_y[31], lower2_y} : 33'd0;
+  assign aux_difference_z = !slab                ? 33'd0 :
+                            curl_e[AUXILIARY][2] ? {upper1_z[31], upper1_z} - {lower1_z[31], lower1_z} :
+                            curl_b[AUXILIARY][2] ? {lower1_z[31], lower1_z} - {upper1_z[31], upper1_z} : 33'd0;
 
   // stage 1 registers
   logic [31:0] stage_half [3];
@@ -171,7 +188,7 @@ module yee_update_lane (
   always_ff @(posedge clk) begin
     for (int c = 0; c < 3; c++) begin
       stage_half[c]     <= curl_sum[c][32:1];
-      stage_half_one[c] <= curl_b[c] & curl_sum[c][0];
+      stage_half_one[c] <= curl_b[BASE][c] & curl_sum[c][0];
     end
     stage_base_x          <= base_x;
     stage_base_y          <= base_y;
@@ -180,8 +197,8 @@ module yee_update_lane (
     stage_damp_second_y   <= damp_second_y;
     stage_damp_first_z    <= damp_first_z;
     stage_damp_second_z   <= damp_second_z;
-    stage_damp_first_one  <= damp_first & !first_sign;
-    stage_damp_second_one <= damp_second & !second_sign;
+    stage_damp_first_one  <= damp_first & !first_sign[0];
+    stage_damp_second_one <= damp_second & !second_sign[0];
     stage_aux_y           <= slab ? aux_y : 32'd0;
     stage_aux_z           <= slab ? aux_z : 32'd0;
     stage_aux_half_y      <= aux_difference_y[32:1];
