@@ -413,8 +413,20 @@ Pins follow the data: each component's 128 field bits and 32-bit current slices 
 and ready at the centre of their edge, halo and APB around the north centre with ``clk``, ``rst_n``, ``pclk`` and
 ``presetn`` at the centre, and scan on the west edge.
 
-The ``clk`` tree is a balanced H-tree of equal-length M6 and M7 branches from the ``clk`` pin down to one tap per
-macro pair and end region, because a spine along the 4:1 row would lag at its ends beyond the 80 ps skew limit. Every
-clock net above the leaf level is on M6 and M7 at double spacing. Macro clock pins hang on the register tree. The grid
+The ``clk`` tree is a balanced H-tree of equal-length M6 and M7 branches from the ``clk`` pin down to the leaf
+buffers, because a spine along the 4:1 row would lag at its ends beyond the 80 ps skew limit. The tree builder draws
+the H-tree in SLVT buffers (BUFx16f at the root, BUFx12f below). Every clock net above the leaf level is on M6 and M7 at
+double spacing.
+
+Clock gates sit at the leaves. The RTL has 65 gates, some over a thousand registers (the stencil's row delays). A gate
+with its own subtree lags the ungated registers by that subtree, about 150 ps, and the builder's balancing then delays
+every other register to match, which put insertion at 360 to 490 ps at the slow corner in the trial runs. The flow
+therefore copies each gate until every copy drives at most 16 registers within 20 um (half perimeter) and places it at
+the centre of its group. The tree reaches a copy as it reaches a leaf buffer, so gated and ungated registers see the
+same number of stages. The cost is on the enables, which now fan out to the copies along the row. The memories' clock
+pins are taken off the net before the tree is built and joined to the nearest leaf of the register tree afterwards,
+so a memory is clocked with the registers around it.
+
+The grid
 has M1 and M2 rails, M8 and M9 straps over the whole outline and via stacks to the rails and to the macros' M4 pins, off
 the reserved tracks. One track in four on M6 and M7 stays free of block wiring.

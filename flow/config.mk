@@ -100,3 +100,26 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 export SKIP_REPORT_METRICS = 1
+
+# clock tree
+# The builder's own H-tree in SLVT buffers from the clk pin, with the memories moved onto the register tree and the
+# clock rule assigned by our hooks. Repair waits for the hook, which reads the constraints again with the tree built.
+export PRE_CTS_TCL = $(YEE_SCRIPTS)/clock_tree_pre.tcl
+export POST_CTS_TCL = $(YEE_SCRIPTS)/clock_tree_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export YEE_GATE_CELL = ICGx4_ASAP7_75t_SL
+export YEE_GATE_SINKS = 16
+export YEE_GATE_SPAN = 20
+export CTS_ARGS = -clk_nets {clk pclk} -sink_clustering_enable -no_insertion_delay -repair_clock_nets -apply_ndr none -root_buf BUFx16f_ASAP7_75t_SL -buf_list BUFx12f_ASAP7_75t_SL
+# The SDC is in ps. Hold repair keeps 10 ps beyond the 8 ps uncertainty for the wire the router adds.
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 0
+
+# routing
+export PRE_GLOBAL_ROUTE_TCL = $(YEE_SCRIPTS)/global_route_pre.tcl
+# Overflow that the router's iterations leave is written to the congestion report and recorded with the run, so that
+# detailed routing and sign-off still show every other class of violation.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
+export PRE_FINAL_REPORT_TCL = $(YEE_SCRIPTS)/final_report_pre.tcl
+# The register files ship without a layout.
+export GDS_ALLOW_EMPTY = fake.*

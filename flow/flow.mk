@@ -28,10 +28,14 @@ FLOW_RTL = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(s
 # Variables of later stages; a change to one of them must not start synthesis again.
 FLOW_MACRO_VARS = MACRO_PLACEMENT_TCL POST_MACRO_PLACE_TCL MACRO_PLACE_HALO MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y \
 	YEE_PAIR_CHANNEL PDN_TCL YEE_STRAP_OFFSET YEE_STRAP_PITCH POST_PDN_TCL
-FLOW_PLACE_VARS = GPL_TIMING_DRIVEN PLACE_DENSITY CELL_PAD_IN_SITES_GLOBAL_PLACEMENT \
+FLOW_PLACE_VARS = $(FLOW_ROUTE_VARS) GPL_TIMING_DRIVEN PLACE_DENSITY CELL_PAD_IN_SITES_GLOBAL_PLACEMENT \
 	CELL_PAD_IN_SITES_DETAIL_PLACEMENT PRE_GLOBAL_PLACE_TCL POST_GLOBAL_PLACE_TCL PRE_DETAIL_PLACE_TCL \
 	POST_DETAIL_PLACE_TCL ENABLE_DPO YEE_SCAN_CHAINS
-FLOW_LATER_VARS = PRE_FLOORPLAN_TCL POST_FLOORPLAN_TCL REMOVE_ABC_BUFFERS YEE_UTILIZATION YEE_ASPECT \
+FLOW_FINAL_VARS = PRE_FINAL_REPORT_TCL GDS_ALLOW_EMPTY
+FLOW_GRT_VARS = PRE_GLOBAL_ROUTE_TCL GLOBAL_ROUTE_ARGS $(FLOW_FINAL_VARS)
+FLOW_ROUTE_VARS = PRE_CTS_TCL POST_CTS_TCL YEE_GATE_CELL YEE_GATE_SINKS YEE_GATE_SPAN SKIP_CTS_REPAIR_TIMING CTS_ARGS HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN \
+	$(FLOW_GRT_VARS)
+FLOW_LATER_VARS = $(FLOW_ROUTE_VARS) PRE_FLOORPLAN_TCL POST_FLOORPLAN_TCL REMOVE_ABC_BUFFERS YEE_UTILIZATION YEE_ASPECT \
 	YEE_CORE_MARGIN YEE_NORTH_BAND MIN_ROUTING_LAYER MAX_ROUTING_LAYER SKIP_REPORT_METRICS CORNERS \
 	SLOW_LIB_FILES FAST_LIB_FILES $(FLOW_MACRO_VARS) $(FLOW_PLACE_VARS)
 
@@ -44,7 +48,7 @@ define flow_key
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "flow: inputs of $(notdir $(basename $@)) changed"; fi
 endef
 
-.PHONY: flow-synth flow-floorplan flow-place flow-checks flow-report flow-picture check-floorplan check-floorplan-bad \
+.PHONY: flow-synth flow-floorplan flow-place flow-cts flow-grt flow-route flow-final flow-checks flow-report flow-picture check-floorplan check-floorplan-bad \
 	ci-flow flow-clean FORCE
 
 $(FLOW_STAMPS)/yosys.key: FORCE
@@ -81,16 +85,50 @@ $(FLOW_STAMPS)/macros.done: $(FLOW_STAMPS)/macros.key
 
 $(FLOW_STAMPS)/place.key: FORCE | $(FLOW_STAMPS)/macros.done
 	$(call flow_key,$(FLOW_RESULTS)/2_floorplan.odb $(FLOW_RESULTS)/2_floorplan.sdc flow/scripts/padding.tcl \
-		flow/scripts/scan_stitch.tcl flow/scripts/placement.tcl flow/scripts/place_repair.tcl,)
+		flow/scripts/scan_stitch.tcl flow/scripts/placement.tcl flow/scripts/place_repair.tcl,$(FLOW_ROUTE_VARS))
 
 $(FLOW_STAMPS)/place.done: $(FLOW_STAMPS)/place.key
 	$(FLOW_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp do-3_4_place_resized do-3_5_place_dp \
 		do-3_place do-3_place.sdc
 	touch $@
 
+$(FLOW_STAMPS)/cts.key: FORCE | $(FLOW_STAMPS)/place.done
+	$(call flow_key,$(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_place.sdc flow/constraints/yee_tile_func.sdc \
+		flow/scripts/padding.tcl flow/scripts/clock_tree_pre.tcl flow/scripts/clock_tree_post.tcl,$(FLOW_GRT_VARS))
+
+$(FLOW_STAMPS)/cts.done: $(FLOW_STAMPS)/cts.key
+	$(FLOW_ORFS) do-4_1_cts do-4_cts
+	touch $@
+
+$(FLOW_STAMPS)/grt.key: FORCE | $(FLOW_STAMPS)/cts.done
+	$(call flow_key,$(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/4_cts.sdc flow/scripts/padding.tcl \
+		flow/scripts/global_route_pre.tcl,$(FLOW_FINAL_VARS))
+
+$(FLOW_STAMPS)/grt.done: $(FLOW_STAMPS)/grt.key
+	$(FLOW_ORFS) do-5_1_grt
+	touch $@
+
+$(FLOW_STAMPS)/route.key: FORCE | $(FLOW_STAMPS)/grt.done
+	$(call flow_key,$(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/5_1_grt.sdc,$(FLOW_FINAL_VARS))
+
+$(FLOW_STAMPS)/route.done: $(FLOW_STAMPS)/route.key
+	$(FLOW_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+$(FLOW_STAMPS)/final.key: FORCE | $(FLOW_STAMPS)/route.done
+	$(call flow_key,$(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc flow/scripts/final_report_pre.tcl,)
+
+$(FLOW_STAMPS)/final.done: $(FLOW_STAMPS)/final.key
+	$(FLOW_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	touch $@
+
 flow-synth: $(FLOW_STAMPS)/synth.done
 flow-floorplan: $(FLOW_STAMPS)/macros.done
 flow-place: $(FLOW_STAMPS)/place.done
+flow-cts: $(FLOW_STAMPS)/cts.done
+flow-grt: $(FLOW_STAMPS)/grt.done
+flow-route: $(FLOW_STAMPS)/route.done
+flow-final: $(FLOW_STAMPS)/final.done
 
 # The targets below read the placed database as it stands, so that a report never starts the flow again.
 

@@ -88,6 +88,9 @@ set_output_delay {*}$apb_clock -min 0 [get_ports {scan_out[15]}]
 if {[info exists ::env(YEE_FLOW)]} {
     set_false_path -from [get_clocks pclk] -through [get_ports scan_en] -to [get_clocks clk]
     set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks pclk]
+    # scan_en never changes at the functional clock: the functional mode holds it at 0 and shift runs at 10 ns. Its
+    # setup at 909 ps would only send repair after the clock gates' test pins, which the tree clocks early. Hold stays.
+    set_false_path -setup -from [get_ports scan_en]
 }
 
 # Every pattern below must match, since an empty list would widen the exception it feeds.

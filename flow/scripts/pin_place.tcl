@@ -48,7 +48,8 @@ proc place_row {names edge start step} {
                 set layer M4
             }
         }
-        place_pin -pin_name $name -layer $layer -location $location -pin_size {0.024 0.240} -force_to_die_boundary
+        set size [expr {$edge eq "west" ? {0.240 0.024} : {0.024 0.240}}]
+        place_pin -pin_name $name -layer $layer -location $location -pin_size $size -force_to_die_boundary
         set position [expr {$position + $step}]
     }
 }
@@ -90,6 +91,9 @@ set step [expr {4 * $vertical_pitch}]
 place_row $handshakes south [expr {$centre - 1.5 * $step}] $step
 
 # north: clocks and resets at the centre, halo in and APB requests to the west, APB responses and halo out to the east
+# The halo and APB pins are spread at six tracks a pin, so that their wiring fans out along the north band instead of
+# crowding the centre, where global routing overflowed at four.
+set step [expr {6 * $vertical_pitch}]
 set middle {clk rst_n pclk presetn}
 set west [concat [bits hin_data 255] [bits hin_face 2] hin_valid [bits hin_ready 5] \
     [bits paddr 11] psel penable pwrite [bits pwdata 31] [bits pstrb 3] [bits pprot 2]]
