@@ -7,9 +7,11 @@ PLACED := build/flow/results/asap7/yee_tile/base/3_place.odb
 .DEFAULT_GOAL := test
 
 include flow/flow.mk
+include flow/views.mk
 include tests/unit/unit.mk
+include scripts/checks.mk
 
-.PHONY: test model-test vectors function early signoff-placed
+.PHONY: test model-test vectors function early signoff signoff-run
 
 # everything that CI runs; make stops at the first failure, so the summary prints only when all six passed
 test: model-test unit function ci-flow check-floorplan-bad early
@@ -30,3 +32,20 @@ function:
 # constraints and taps of the placed database
 early: $(PLACED)
 	$(SIGNOFF) run $(CONFIG) --early $(PLACED) --out build/signoff/early
+
+# Full build to GDS, the hand-off views, the sign-off command and our own checks, outside CI. Every step runs even when
+# an earlier one fails, and the last line lists the steps that failed. Only SIGNOFF PASS counts as passed.
+SIGNOFF_STEPS = flow-final views signoff-run checks checks-bad
+
+signoff:
+	@failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+		$(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every step passed"
+
+signoff-run:
+	$(SIGNOFF) run $(CONFIG) --out build/signoff/yee_tile
+	python3 -c 'import json, sys; verdict = json.load(open("build/signoff/yee_tile/report.json"))["verdict"]; \
+		print("signoff-run:", verdict); sys.exit(verdict != "PASS")'

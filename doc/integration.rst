@@ -54,6 +54,30 @@ step 4 (or from step 3 to start again from zero fields).
 Physical views
 --------------
 
-The hand-off views are the GDS, the LEF abstract with the reserved M6 and M7 tracks marked, Liberty timing models for
-the slow and fast corners, the final netlist, SPEF and the mode SDCs, all built by ``make views``. The block's supply
-pins are its M8 and M9 straps. Static drop inside the block is held to its share of the chip's 3% budget.
+``make views`` builds the hand-off views into ``build/views`` from the routed database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``yee_tile.gds``
+     - the merged layout. The memories are empty cells, since the kit ships no layout for them.
+   * - ``yee_tile.lef``
+     - the abstract: pins, and obstructions on every layer the block uses, except that on M6 and M7 the obstruction
+       is cut into strips that leave each reserved track and its spacing free
+   * - ``yee_tile_reserved.txt``
+     - the reserved tracks: M6 horizontal from 0.101 um at a pitch of 0.270 um, M7 vertical from 0.016 um at a
+       pitch of 0.256 um, both 0.032 um wide
+   * - ``yee_tile_slow.lib``, ``yee_tile_typical.lib``, ``yee_tile_fast.lib``
+     - timing models of the functional mode, one session per corner, with parasitics extracted at that corner
+   * - ``yee_tile.v``, ``yee_tile_<corner>.spef``
+     - the netlist without physical-only cells, and the parasitics
+   * - ``yee_tile_func.sdc``, ``yee_tile_shift.sdc``
+     - the mode constraints
+
+The reserved tracks are usable only if the chip's own track grid passes through them. The kit's default M6 grid does
+not, so the chip must use the block's row-based M6 grid, and place the block with its origin on the 0.064 um M7 pitch.
+The timing models leave out the 5% derates and the memories' 10% (the writer ignores derates), so the chip applies its
+own. The block's supply pins are its M8 and M9 straps. Static drop inside the block is held to its share of the chip's
+3% budget.

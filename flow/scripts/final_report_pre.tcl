@@ -4,3 +4,16 @@
 # report only estimates drop; sign-off computes it with its own values.
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
+
+# unique names in the netlist
+# Instances and nets share one namespace in Verilog, and the high-fanout trees of placement name a buffer and its
+# output net alike. Such nets get a suffix before the netlist is written.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+    if {[$block findInst [$net getName]] ne "NULL"} {
+        $net rename "[$net getName]_net"
+        incr renamed
+    }
+}
+utl::report "yee_tile: $renamed nets renamed apart from instances"
