@@ -418,7 +418,7 @@ buffers, because a spine along the 4:1 row would lag at its ends beyond the 80 p
 the H-tree in SLVT buffers (BUFx16f at the root, BUFx12f below). Every clock net above the leaf level is on M6 and M7 at
 double spacing.
 
-Clock gates sit at the leaves. The RTL has 65 gates, some over a thousand registers (the stencil's row delays). A gate
+Clock gates sit at the leaves. The RTL has 77 gates, some over a thousand registers (the stencil's row delays). A gate
 with its own subtree lags the ungated registers by that subtree, about 150 ps, and the builder's balancing then delays
 every other register to match, which put insertion at 360 to 490 ps at the slow corner in the trial runs. The flow
 therefore copies each gate until every copy drives at most 16 registers within 20 um (half perimeter) and places it at

@@ -1,8 +1,8 @@
 // Outgoing halo faces.
 // When a word leaves the lanes its face values are packed into up to three beats, each pushed into the queue of its
 // kind, and an order queue keeps one entry per word with the kinds it made. The order queue's head picks the next
-// beat for the hout register in sweep order, z before y before x within a word. The sequencer hands out credits for
-// every queue, so nothing is pushed into a full one.
+// beat in sweep order, z before y before x within a word, for the hout register or, while the link stalls, for a
+// skid register in front of it. The sequencer hands out credits for every queue, so nothing is pushed into a full one.
 module yee_halo_out #(
   parameter int Z_DEPTH     = 12,
   parameter int Y_DEPTH     = 4,
@@ -123,34 +123,71 @@ module yee_halo_out #(
   );
 
   // next beat of the head word
-  logic [2:0] consumed;
-  logic [2:0] remaining;
-  logic [2:0] pick;
-  logic       load;
-  logic [2:0] sent_kind;
+  logic [2:0]   consumed;
+  logic [2:0]   remaining;
+  logic [2:0]   pick;
+  logic [255:0] pick_data;
+  logic [2:0]   pick_face;
+  logic         pop;
+  logic         skid_valid;
+  logic [255:0] skid_data;
+  logic [2:0]   skid_face;
+  logic [2:0]   skid_kind;
+  logic         load;
+  logic [2:0]   sent_kind;
 
   assign remaining = order_head[2:0] & ~consumed;
   assign pick      = remaining[0] ? 3'b001 : remaining[1] ? 3'b010 : remaining[2] ? 3'b100 : 3'b000;
-  assign load      = order_valid && (!hout_valid || hout_ready);
-  assign pop_z     = load && pick[0];
-  assign pop_y     = load && pick[1];
-  assign pop_x     = load && pick[2];
-  assign pop_order = load && ((remaining & ~pick) == 3'b000);
+  assign pick_data = pick[0] ? z_head : pick[1] ? y_head : {192'd0, x_head};
+  assign pick_face = {pick[0], pick[1], order_head[3]};
+
+  // The queues pop into the skid register whenever it is empty, so their pops start from registers alone and
+  // hout_ready only chooses what loads the output register. The skid holds at most the one beat that a stalled
+  // output could not take.
+  assign pop       = order_valid && !skid_valid;
+  assign pop_z     = pop && pick[0];
+  assign pop_y     = pop && pick[1];
+  assign pop_x     = pop && pick[2];
+  assign pop_order = pop && ((remaining & ~pick) == 3'b000);
+
+  assign load = (skid_valid || order_valid) && (!hout_valid || hout_ready);
 
   always_ff @(posedge clk) begin
     if (reset || flushing) begin
       consumed   <= 3'b000;
+      skid_valid <= 1'b0;
       hout_valid <= 1'b0;
       sent_kind  <= 3'b000;
     end else begin
+      if (pop)
+        consumed <= pop_order ? 3'b000 : (consumed | pick);
+      if (skid_valid)
+        skid_valid <= !hout_ready;
+      else
+        skid_valid <= pop && hout_valid && !hout_ready;
       if (load) begin
-        consumed   <= pop_order ? 3'b000 : (consumed | pick);
         hout_valid <= 1'b1;
-        sent_kind  <= pick;
+        sent_kind  <= skid_valid ? skid_kind : pick;
       end else if (hout_ready) begin
         hout_valid <= 1'b0;
       end
     end
+  end
+
+  // skid register
+  logic skid_clock;
+
+  yee_clock_gate u_skid_gate (
+    .clock       (clk),
+    .enable      (pop),
+    .test_enable (test_enable),
+    .gated_clock (skid_clock)
+  );
+
+  always_ff @(posedge skid_clock) begin
+    skid_data <= pick_data;
+    skid_face <= pick_face;
+    skid_kind <= pick;
   end
 
   // output register
@@ -164,13 +201,27 @@ module yee_halo_out #(
   );
 
   always_ff @(posedge output_clock) begin
-    hout_data <= pick[0] ? z_head : pick[1] ? y_head : {192'd0, x_head};
-    hout_face <= {pick[0], pick[1], order_head[3]};
+    hout_data <= skid_valid ? skid_data : pick_data;
+  end
+
+  // The face is reset so that it is never unknown after reset, although it means nothing while hout_valid is low
+  always_ff @(posedge clk) begin
+    if (reset)
+      hout_face <= 3'd0;
+    else if (load)
+      hout_face <= skid_valid ? skid_face : pick_face;
   end
 
   assign z_sent = hout_valid && hout_ready && sent_kind[0];
   assign y_sent = hout_valid && hout_ready && sent_kind[1];
   assign x_sent = hout_valid && hout_ready && sent_kind[2];
+
+  always @(posedge clk) begin
+    if (!reset) begin
+      skid_behind_output : assert (!skid_valid || hout_valid)
+        else $error("yee_halo_out: skid register holds a beat while the output register is empty");
+    end
+  end
 
   // Latency check only. Every beat carries the cycle of its word's read and the count of cycles without hout_ready
   // up to that read. Nothing else uses these registers, so synthesis drops them with the assertions.
@@ -190,9 +241,13 @@ module yee_halo_out #(
     .count       ()
   );
 
+  logic [31:0] check_skid_stamp;
+
   always_ff @(posedge clk) begin
+    if (pop)
+      check_skid_stamp <= check_head_stamp;
     if (load)
-      check_output_stamp <= check_head_stamp;
+      check_output_stamp <= skid_valid ? check_skid_stamp : check_head_stamp;
   end
 
   logic [15:0] check_cycles;
