@@ -102,8 +102,8 @@ export MAX_ROUTING_LAYER = M7
 export SKIP_REPORT_METRICS = 1
 
 # clock tree
-# The builder's own H-tree in SLVT buffers from the clk pin, with the memories moved onto the register tree and the
-# clock rule assigned by our hooks. Repair waits for the hook, which reads the constraints again with the tree built.
+# The builder's own H-tree in SLVT buffers from the clk pin, with the clock gates copied to the leaves and the memories
+# moved onto the register tree by our hooks. Repair waits for the hook, which reads the constraints again with the tree built.
 export PRE_CTS_TCL = $(YEE_SCRIPTS)/clock_tree_pre.tcl
 export POST_CTS_TCL = $(YEE_SCRIPTS)/clock_tree_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -120,6 +120,7 @@ export PRE_GLOBAL_ROUTE_TCL = $(YEE_SCRIPTS)/global_route_pre.tcl
 # Overflow that the router's iterations leave is written to the congestion report and recorded with the run, so that
 # detailed routing and sign-off still show every other class of violation.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
+export PRE_DETAIL_ROUTE_TCL = $(YEE_SCRIPTS)/detail_route_pre.tcl
 export PRE_FINAL_REPORT_TCL = $(YEE_SCRIPTS)/final_report_pre.tcl
 # The register files ship without a layout.
 export GDS_ALLOW_EMPTY = fake.*

@@ -1,4 +1,4 @@
-# Clock tree: memories onto the register tree, rule (a), timing repair
+# Clock tree: memories onto the register tree, timing repair
 
 # Liberty cells found from the masters of the session, cached by name
 proc yee_is_buffer {master} {
@@ -87,28 +87,6 @@ foreach {iterm name} $::yee_macro_clocks {
     $iterm connect $best
     utl::report [format "yee_tile: %s on %s, %.1f um from its buffer" [[$iterm getInst] getName] [$best getName] \
         [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
-}
-
-# rule (a)
-# Every clock net that drives no register or memory clock pin directly is above the leaf level, as the global router
-# defines it. Those nets get
-# the double-spacing rule here and the M6 to M7 range in global routing, which applies the same definition.
-set trunk 0
-set leaf 0
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} {
-        continue
-    }
-    if {[yee_drives_register $net]} {
-        incr leaf
-        continue
-    }
-    assign_ndr -ndr clock_double_spacing -net [$net getName]
-    incr trunk
-}
-utl::report "yee_tile: clock rule on $trunk nets above the leaf level, $leaf leaf nets"
-if {!$trunk} {
-    utl::error FLW 942 "no clock net above the leaf level"
 }
 
 # constraints with the built tree
