@@ -146,3 +146,48 @@ Second reading
      - No read is issued early. The auxiliary data take one more transport register and meet the lanes at the
        damping stage, and a sweep's first read follows the previous sweep's last write.
      - ``slabs`` (both slabs 4 deep across several half-step boundaries) with the wrapper assertion
+
+Physical design
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 19
+     - A clock gate with its own subtree (up to 1,088 registers under the stencil's row gate) lags the ungated
+       registers by that subtree, about 150 ps, and the tree builder's balancing then delays every other register,
+       so insertion reaches 360 to 490 ps at SS.
+     - serious
+     - The flow copies every gate until each copy drives at most 16 registers within 20 um and places it where a
+       leaf buffer would stand.
+     - run 011 (latency per tree variant); skew and insertion per corner on the routed database with the own clock
+       check (run 013)
+   * - 20
+     - With the gates copied to the leaves, the enables formed from ``fld_ready`` (360 ps external delay) reach about
+       60 gate copies along the south edge within the rest of the cycle. Commit 33bf016 gave each of the 12 read-select
+       slices its own gate on the same enable, which made the path 105 ps longer at placement (-100.0 ps in run 013
+       against +5.2 ps in run 012).
+     - serious
+     - None in the RTL yet: the port needs the output register to load in the cycle of a transfer, so ``fld_ready``
+       must reach all 768 enables. A second output register (768 flops) or a built enable tree from the pin are the
+       candidates.
+     - sign-off timing at SS (listed in the open items while it misses)
+   * - 21
+     - Over the macro row M6 is the only horizontal layer, a quarter of it reserved, and the centre column (the
+       halo pair and the north pins) overflowed in global routing with the stock 20% derating on top.
+     - serious
+     - North pins spread at six tracks a pin, no derating on M6 and M7, 10% on M2 to M5.
+     - global routing in runs 011 to 013 (overflow per iteration in the records)
+   * - 22
+     - The global router drops the double-spacing rule from congested clock nets and restarts its iterations each
+       time, so with the rule given at the tree it did not finish.
+     - minor
+     - The rule is assigned before detailed routing, which honours it, and the M6 to M7 range stays on the global
+       router.
+     - rule report of the own rule check on the routed database (run 013)

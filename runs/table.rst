@@ -4,8 +4,10 @@ Flow runs
 Full-size design on 8 threads. Timing is at the slow corner with ideal clocks, 5% derates and the clock
 uncertainty, after the setup repair on the legal placement (from 010 on in the functional mode, with ``scan_en`` at
 0 as sign-off times it), except in 002 (wire-load estimate at the floorplan)
-and 005 (legal placement before its repair). Hold is before the clock tree, with ideal clocks. Overflow and DRC
-count belong to routing, which these runs do not reach.
+and 005 (legal placement before its repair). Hold is before the clock tree, with ideal clocks, up to run 010. From run 011 on, WNS, TNS and hold are
+after the clock tree and its repair, with propagated clocks, both corners loaded and the placement estimate;
+overflow is the global router's last congestion report (011 and 012 did not converge and were stopped); cell area
+is after placement.
 
 ===  =============================================  ==============  ========  ========  =========  ========  ===  ===============
 run  what it decided                                stage reached   WNS (ps)  TNS (ns)  hold (ps)  overflow  DRC  cell area (um2)
@@ -20,4 +22,6 @@ run  what it decided                                stage reached   WNS (ps)  TN
 008  CI entry point, clock rule added               placed          -196.7    -1857.7   -100.6     n/a       n/a  15,872
 009  two lanes, nearest the planned size            synthesis       n/a       n/a       n/a        n/a       n/a  12,768
 010  selects registered near their loads            placed          -58.0     -2.4      -100.8     n/a       n/a  15,599
+011  clock gates copied to the leaves               clock tree      -206      -15.4     -89.7      1,036     n/a  n/a
+012  decisions from registers, pins spread          global route    -62.9     -1.9      -89.9      153       n/a  15,933
 ===  =============================================  ==============  ========  ========  =========  ========  ===  ===============

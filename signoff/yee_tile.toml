@@ -1,11 +1,17 @@
 # yee_tile, hardened flat
 include = "signoff/yee_tile.limits.toml"
 design = "design.json"
+# about 100,000 cells flat, with a timing session for each mode and corner
+patience = 3
+
+# the flow's build folder; -D flow=build/OTHER signs off another one
+[vars]
+flow = "build/flow"
 
 [files]
-synth = "build/flow/results/asap7/yee_tile/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/yee_tile/base/6_final.odb"
-gds = "build/flow/results/asap7/yee_tile/base/6_final.gds"
+synth = "$flow/results/asap7/yee_tile/base/1_2_yosys.v"
+odb = "$flow/results/asap7/yee_tile/base/6_final.odb"
+gds = "$flow/results/asap7/yee_tile/base/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -26,3 +32,10 @@ model = ["sim/fakeregfile_32x46.v"]
 
 [power]
 workload = "test=workload"
+
+# scan is stitched by the flow
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps the flops for scan flops after the floorplan and stitches 16 chains after global placement"
