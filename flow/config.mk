@@ -120,6 +120,9 @@ export PRE_GLOBAL_ROUTE_TCL = $(YEE_SCRIPTS)/global_route_pre.tcl
 # Overflow that the router's iterations leave is written to the congestion report and recorded with the run, so that
 # detailed routing and sign-off still show every other class of violation.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
+# The repair after global routing is left out. On run 013 its hold pass resized one cell every one or two seconds
+# over 5,723 endpoints, which would have taken hours; setup and hold were repaired after the tree.
+export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_DETAIL_ROUTE_TCL = $(YEE_SCRIPTS)/detail_route_pre.tcl
 export PRE_FINAL_REPORT_TCL = $(YEE_SCRIPTS)/final_report_pre.tcl
 # The register files ship without a layout.

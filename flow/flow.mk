@@ -32,7 +32,7 @@ FLOW_PLACE_VARS = $(FLOW_ROUTE_VARS) GPL_TIMING_DRIVEN PLACE_DENSITY CELL_PAD_IN
 	CELL_PAD_IN_SITES_DETAIL_PLACEMENT PRE_GLOBAL_PLACE_TCL POST_GLOBAL_PLACE_TCL PRE_DETAIL_PLACE_TCL \
 	POST_DETAIL_PLACE_TCL ENABLE_DPO YEE_SCAN_CHAINS
 FLOW_FINAL_VARS = PRE_FINAL_REPORT_TCL GDS_ALLOW_EMPTY
-FLOW_GRT_VARS = PRE_GLOBAL_ROUTE_TCL GLOBAL_ROUTE_ARGS PRE_DETAIL_ROUTE_TCL $(FLOW_FINAL_VARS)
+FLOW_GRT_VARS = PRE_GLOBAL_ROUTE_TCL GLOBAL_ROUTE_ARGS SKIP_INCREMENTAL_REPAIR PRE_DETAIL_ROUTE_TCL $(FLOW_FINAL_VARS)
 FLOW_ROUTE_VARS = PRE_CTS_TCL POST_CTS_TCL YEE_GATE_CELL YEE_GATE_SINKS YEE_GATE_SPAN SKIP_CTS_REPAIR_TIMING CTS_ARGS HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN \
 	$(FLOW_GRT_VARS)
 FLOW_LATER_VARS = $(FLOW_ROUTE_VARS) PRE_FLOORPLAN_TCL POST_FLOORPLAN_TCL REMOVE_ABC_BUFFERS YEE_UTILIZATION YEE_ASPECT \
@@ -48,7 +48,7 @@ define flow_key
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "flow: inputs of $(notdir $(basename $@)) changed"; fi
 endef
 
-.PHONY: flow-synth flow-floorplan flow-place flow-cts flow-grt flow-route flow-final flow-checks flow-report flow-picture check-floorplan check-floorplan-bad \
+.PHONY: flow-synth flow-floorplan flow-place flow-cts flow-grt flow-route flow-final flow-checks flow-report flow-picture flow-routed-picture check-floorplan check-floorplan-bad \
 	ci-flow flow-clean FORCE
 
 $(FLOW_STAMPS)/yosys.key: FORCE
@@ -146,6 +146,11 @@ flow-picture:
 	PICTURE_ODB=$(FLOW_RESULTS)/3_place.odb PICTURE_BOXES=$(FLOW_BUILD)/3_place.boxes \
 		openroad -no_init -no_splash -exit flow/scripts/layout_boxes.tcl
 	klayout -zz -rd boxes=$(FLOW_BUILD)/3_place.boxes -rd png=$(FLOW_BUILD)/3_place.png -r flow/scripts/layout_picture.py
+
+# picture of the routed layout
+flow-routed-picture:
+	klayout -zz -rd gds=$(FLOW_RESULTS)/6_final.gds -rd lyp=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp \
+		-rd png=$(FLOW_BUILD)/6_final.png -r flow/scripts/routed_picture.py
 
 check-floorplan:
 	CHECK_ODB=$(FLOW_RESULTS)/3_place.odb CHECK_CONFIG=flow/config.mk \
