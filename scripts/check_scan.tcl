@@ -1,4 +1,4 @@
-# Scan shift simulation through the 16 chains of a database's gate netlist (Verilator)
+# Scan shift simulation through the 16 chains of a database's gate netlist (Icarus)
 # Usage: CHECK_ODB=6_final.odb CHECK_WORK=folder openroad -exit scripts/check_scan.tcl
 
 foreach name {CHECK_ODB CHECK_WORK PLATFORM_DIR YEE_ROOT} {
@@ -117,18 +117,17 @@ if {[catch {write_simulation_netlist $work} files]} {
     puts "check_scan: cannot run"
     exit 1
 }
-# Verilator keeps only the logic that reaches scan_out, so the 16 chains shift in well under a second. It has two
-# states, which is enough here because every flop is loaded by the shift before its bit is compared.
+# Icarus keeps four states, so a register whose clock pin floats shifts unknowns into its chain, where two-state
+# Verilator gave a random-looking pattern.
 set bench $::env(YEE_ROOT)/scripts/check_scan_tb.sv
-file delete -force $work/obj
-if {[catch {exec timeout 1200 verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style \
-        --top-module check_scan_tb -Mdir $work/obj $bench {*}$files > $work/compile.log 2>@1} message]} {
-    puts "FAIL Verilator did not build the netlist (see $work/compile.log)"
+if {[catch {exec timeout 1200 iverilog -g2012 -o $work/scan.vvp -s check_scan_tb $bench {*}$files \
+        > $work/compile.log 2>@1} message]} {
+    puts "FAIL Icarus did not build the netlist (see $work/compile.log)"
     puts [exec tail -5 $work/compile.log]
     puts "check_scan: cannot run"
     exit 1
 }
-set status [catch {exec timeout 600 $work/obj/Vcheck_scan_tb {*}$plusargs > $work/run.log 2>@1} message]
+set status [catch {exec timeout 1800 vvp -n $work/scan.vvp {*}$plusargs > $work/run.log 2>@1} message]
 
 set log [open $work/run.log]
 set lines [split [read $log] "\n"]

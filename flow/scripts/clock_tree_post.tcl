@@ -50,11 +50,20 @@ proc yee_drives_register {net} {
     return 0
 }
 
-# memories
+# memories, and clock gates that the builder left off the tree
 # Each memory clock pin joins the leaf net of its own clock whose driving buffer is nearest, so that the memory is
-# clocked with the registers around it.
+# clocked with the registers around it. The builder also dropped a few gate copies from its sinks (3 of 2,990 in
+# run 013, which the scan shift check found), and they join their leaf the same way.
 set block [ord::get_db_block]
-foreach {iterm name} $::yee_macro_clocks {
+set orphans {}
+foreach {gate name} $::yee_gate_clocks {
+    set iterm [$gate findITerm CLK]
+    if {[$iterm getNet] eq "NULL"} {
+        lappend orphans $iterm $name
+    }
+}
+utl::report "yee_tile: [expr {[llength $orphans] / 2}] clock gates off the tree"
+foreach {iterm name} [concat $::yee_macro_clocks $orphans] {
     set root [$block findNet $name]
     set leaves {}
     foreach net [yee_buffer_tree $root] {
@@ -87,6 +96,25 @@ foreach {iterm name} $::yee_macro_clocks {
     $iterm connect $best
     utl::report [format "yee_tile: %s on %s, %.1f um from its buffer" [[$iterm getInst] getName] [$best getName] \
         [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+}
+
+# every gate and register clock pin on a net
+set floating 0
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] eq "NULL" && [$iterm isInputSignal] && [yee_is_register_clock $iterm]} {
+            utl::warn FLW 943 "clock pin [$inst getName]/[[$iterm getMTerm] getName] is not connected"
+            incr floating
+        }
+    }
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master] && [[$inst findITerm CLK] getNet] eq "NULL"} {
+        utl::warn FLW 944 "clock gate [$inst getName] has no clock"
+        incr floating
+    }
+}
+if {$floating} {
+    utl::error FLW 945 "$floating clock pins are not connected"
 }
 
 # constraints with the built tree

@@ -65,8 +65,10 @@ foreach inst [$block getInsts] {
     }
 }
 set clones 0
+set ::yee_gate_clocks {}
 foreach gate $gates {
     $gate swapMaster $gate_master
+    set clock_net [[$gate findITerm CLK] getNet]
     set gated [[$gate findITerm GCLK] getNet]
     set sinks {}
     foreach iterm [$gated getITerms] {
@@ -103,6 +105,7 @@ foreach gate $gates {
         }
         $copy setLocation $x $y
         $copy setPlacementStatus PLACED
+        lappend ::yee_gate_clocks $copy [$clock_net getName]
         incr index
     }
 }
