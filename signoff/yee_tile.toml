@@ -4,13 +4,14 @@ design = "design.json"
 # about 100,000 cells flat, with a timing session for each mode and corner
 patience = 3
 
-# the flow's build folder; -D flow=build/OTHER signs off another one
+# the flow's build folder and final database; -D flow=build/OTHER or -D final=4_cts judges another one
 [vars]
 flow = "build/flow"
+final = "6_final"
 
 [files]
 synth = "$flow/results/asap7/yee_tile/base/1_2_yosys.v"
-odb = "$flow/results/asap7/yee_tile/base/6_final.odb"
+odb = "$flow/results/asap7/yee_tile/base/$final.odb"
 gds = "$flow/results/asap7/yee_tile/base/6_final.gds"
 
 [[mode]]
