@@ -18,6 +18,11 @@ holds until its transfer, that ready and valid outputs are low in reset, that ``
 its window and never high on a closed side, and that the flush state takes every beat. The router model swaps the
 side of every face as it forwards it. The bench reads the lane count from the ``LANES`` register.
 
+In the runs without port gaps the bench also checks the pace of every E sweep. The specification lets the read front
+wait, with every port ready, only in the first plane (where the outgoing link is crowded) and in the last plane until
+the incoming +z face is staged. So from word 33 on, each fields beat must follow the one before by exactly
+4 / LANES cycles. The last plane is checked only when the +z face was complete by word 192.
+
 .. list-table::
    :header-rows: 1
 
@@ -37,7 +42,10 @@ side of every face as it forwards it. The bench reads the lane count from the ``
    * - ``router`` (two seeds)
      - faces offered a half step before their window opens, others 100 to 250 cycles late
    * - ``router_ahead``
-     - every face offered before its window, so each half step starts with a burst of early beats
+     - every face but +x offered before its window, so each half step starts with a burst of early beats. The
+       router holds the +x face back and sends it in one burst from the sender's -x beat 52 on (63 - 5.5 LANES),
+       which lands over the last plane and ends when the face would have ended in lockstep. Fails a step over the
+       budget
    * - ``core_reset``
      - ``rst_n`` in mid-sweep during an access, an access during the reset and in the first cycle after it, a
        clear and a new run from step 1
@@ -63,8 +71,8 @@ in the first cycle after each.
 Results
 -------
 
-Figures are from commit 86aa99c and the bench of the commit after it, through ``signoff run --only
-lock,design,bench,coverage,mutants``.
+Figures are from the RTL of commit 33bf016 and the bench as committed, through ``signoff run --only
+lock,design,bench,coverage,mutants``, which CI also runs.
 
 .. list-table::
    :header-rows: 1
@@ -74,14 +82,20 @@ lock,design,bench,coverage,mutants``.
    * - bench
      - 12 runs pass; 1,056 cycles a step at two lanes (limit 1,112)
    * - coverage
-     - 99.9% of lines and 99.8% of branches
+     - 99.9% of lines (882 of 883) and 99.3% of branches (434 of 437), with no exclusion
    * - mutants
-     - 26 of 30 caught over all modules, 17 of 20 in control logic
+     - 27 of 30 caught over all modules (one more set aside by the tool), 19 of 20 in control logic
+
+The uncovered points are the sequencer's ``default`` state arm (``yee_sequencer.sv`` line 384), which no legal state
+reaches, and the last arms of the lane's auxiliary differences (``yee_update_lane.sv`` lines 166 and 169), taken
+only for a slab word with neither half step selected, which the sequencer never issues.
 
 Surviving mutants
 -----------------
 
-Seven mutants survive. Each was analysed against the interface description.
+Four mutants survive (two of them are one change, drawn twice), and the tool sets one more aside by its rule for
+unused reads.
+Each was analysed against the interface description.
 
 .. list-table::
    :header-rows: 1
@@ -89,25 +103,26 @@ Seven mutants survive. Each was analysed against the interface description.
    * - mutant
      - what it changes
      - why no run fails
-   * - face count of ``u_halo_in`` takes a beat of any face as its own
-     - the issue waits longer for a face to land
-     - steps stay inside the budget (1,061 cycles in the workload, 1,086 with early faces). A run that pushes a step
-       past 1,112 cycles, with a long burst of other faces while one face must land, is not written yet
-   * - a bit of the latency promise count stuck at 0
-     - one slip is lost while the promise is exactly 2
-     - the issue rule uses the promise only once it exceeds the pipeline slots, so no decision changes
-   * - y beats packed while flushing
-     - a y queue entry is overwritten during an abort
-     - the queue pointers are held at reset while flushing, and the entry is written again before it is read
+   * - ``!discarding`` inverted in the next count of the current buffer
+     - after a word takes its beat from a full buffer, ``cur_ready`` rises one cycle later than it should
+     - the buffer still holds the beats of the next words, so no issue waits. The bench cannot see the lost cycle,
+       because the interface gives no cycle at which a consumed beat frees room
+   * - a constant bit in ``promise_if_held`` inverted
+     - the latency promise reads 8 instead of 0 when nothing is promised
+     - no port differs from the unmutated design in any run, nor with ``hout_ready`` gaps of 1 to 60% (tried once
+       outside the bench). The value is evidently not used while the promise is zero
    * - lost reset of the field write enable (two draws)
      - a field macro may be written in the first cycle of a core reset
      - the memories hold no defined content across a core reset, and software clears before a start
-   * - an auxiliary read enable stuck at 1
+   * - an auxiliary read enable stuck at 1 (set aside)
      - extra reads of an otherwise idle auxiliary macro
      - a write still takes precedence and the extra data is never used
-   * - the y prefetch also reads the B-halo buffer
-     - landing writes of the -x and -y faces may wait up to 8 cycles a plane
-     - ``hin_ready`` may fall while a landing buffer is busy, and the faces are needed only at the next E half step
 
-The first of these is a real weakness of the bench. The others change nothing that the interface defines, by the
-reasoning above, which was not proved by a tool.
+None of these changes anything that the interface defines, by the reasoning above, which was not proved by a tool.
+
+The mutant in which the face count of ``u_halo_in`` takes a beat of any face as its own used to survive. At the
+ports, the last plane of an E sweep loses a cycle now and then while x beats land, as if the +z face were still being
+staged. That cost only 5 cycles a step, well inside the budget, so no run failed until the pace check above was
+added. It now fails nine runs. In ``router_ahead`` the held +x burst stops the last plane for 42 cycles, while the
+unmutated design keeps its pace and takes 1,050 cycles a step. The budget alone cannot catch it there (1,093 cycles),
+because the budget leaves 56 cycles over the lockstep step and the burst must end in time for the unmutated design.

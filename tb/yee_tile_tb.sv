@@ -37,6 +37,7 @@ module yee_tile_tb;
   localparam int FACE_LOOP = 1;
   localparam int FACE_AHEAD = 2;
   localparam int FACE_LOCKSTEP = 3;
+  localparam int FACE_HELD = 4;
 
   // run selection
   string test_name;
@@ -252,15 +253,20 @@ module yee_tile_tb;
 
   // fields sink
   int fields_gap;
+  longint fields_previous;
+  bit plus_z_in;
 
   always @(posedge clk) begin
+    int word;
     if (rst_n && fld_valid === 1'b1 && fld_ready) begin
       if (!streams_on && !abort_window)
         fail("fields beat while no run is expected");
       else if (fields_next >= fields_last)
         fail($sformatf("fields beat beyond the %0d expected", fields_last - fields_first));
       else begin
-        if ((fields_next - fields_first) % WORDS == 0) step_start.push_back(cycle);
+        word = (fields_next - fields_first) % WORDS;
+        if (word == 0) step_start.push_back(cycle);
+        check_cadence(word);
         if (fld_data !== fields_vectors[fields_next]) report_fields(fields_next);
         fields_next++;
         fields_count++;
@@ -270,6 +276,19 @@ module yee_tile_tb;
     else if (fields_gap_percent > 0 && random_below(100) < fields_gap_percent) fields_gap = 1 + random_below(40);
     fld_ready <= fields_gap == 0;
   end
+
+  // With every port ready, only the first plane may hold the read front (its beats crowd the outgoing link), and
+  // the last plane only until the +z face is staged. Elsewhere a word issues every 4 / LANES cycles, so the fields
+  // beats of a sweep keep that pace.
+  function automatic void check_cadence(int word);
+    if (word == 192)
+      plus_z_in = window_index[5] >= window_total[5] || window_half[5][window_index[5]] > hout_half;
+    if (word > 32 && (word < 224 || plus_z_in) && !abort_window && fields_gap_percent == 0 && hout_gap_percent == 0
+        && current_gap_percent == 0 && cycle - fields_previous != longint'(4 / lanes))
+      fail($sformatf("fields beat of word %0d came %0d cycles after the one before, not %0d", word,
+                     cycle - fields_previous, 4 / lanes));
+    fields_previous = cycle;
+  endfunction
 
   function automatic void report_fields(int index);
     string names [6] = '{"Ex", "Ey", "Ez", "Bx", "By", "Bz"};
@@ -301,6 +320,7 @@ module yee_tile_tb;
   bit router_ignore_ready;
   bit router_drain;
   int router_turn;
+  int face_sent [6];
 
   function automatic void router_push(int face, logic [255:0] data, longint from_cycle);
     int slot = (router_head[face] + router_size[face]) % ROUTER_DEPTH;
@@ -311,6 +331,19 @@ module yee_tile_tb;
     router_data[face][slot] = data;
     router_time[face][slot] = from_cycle;
     router_size[face]++;
+  endfunction
+
+  // A held x face goes out in one burst from this beat of the sender on. The rest of the face takes about 88
+  // cycles in lockstep, about as long as the held beats take to land, so the burst ends when the face would have.
+  function automatic int held_release();
+    return 63 - 11 * lanes / 2;
+  endfunction
+
+  function automatic void router_release(int face, longint from_cycle);
+    for (int k = 0; k < router_size[face]; k++) begin
+      int slot = (router_head[face] + k) % ROUTER_DEPTH;
+      if (router_time[face][slot] < 0) router_time[face][slot] = from_cycle;
+    end
   endfunction
 
   function automatic void router_clear();
@@ -382,7 +415,8 @@ module yee_tile_tb;
       end
     if (rst_n && hin_valid && hin_ready[hin_face] === 1'b1) router_take(int'(hin_face));
     for (int f = 0; f < 6; f++)
-      if (router_size[f] > 0 && (router_drain || router_time[f][router_head[f]] <= cycle)) begin
+      if (router_size[f] > 0 && (router_drain || (router_time[f][router_head[f]] >= 0
+                                                  && router_time[f][router_head[f]] <= cycle))) begin
         candidates.push_back(f);
         if (hin_ready[f] === 1'b1) ready_candidates.push_back(f);
       end
@@ -419,6 +453,7 @@ module yee_tile_tb;
         face = int'(hout_face);
         expected = hout_vectors[hout_next];
         if (hout_next == half_word(half, 1)) begin
+          for (int f = 0; f < 6; f++) face_sent[f] = 0;
           for (int f = 0; f < 6; f++) begin
             if (face_mode[f] == FACE_LOCKSTEP && window_index[f] < window_total[f]
                 && window_half[f][window_index[f]] == half)
@@ -434,6 +469,11 @@ module yee_tile_tb;
                          hout_face, hout_data, expected[258:256], expected[255:0]));
         if (face_mode[face ^ 1] == FACE_LOOP && !abort_window)
           router_push(face ^ 1, hout_data, cycle + 2 + longint'(face_delay[face ^ 1]));
+        if (face_mode[face ^ 1] == FACE_HELD && !abort_window) begin
+          if (face_sent[face] == held_release()) router_release(face ^ 1, cycle + 2);
+          router_push(face ^ 1, hout_data, face_sent[face] < held_release() ? -1 : cycle + 2);
+        end
+        face_sent[face]++;
         hout_next++;
         hout_count++;
         if (hout_next == half_word(half, 1) + half_word(half, 2) && hout_half < half_last) hout_half++;
@@ -862,11 +902,14 @@ module yee_tile_tb;
     check_idle(status_after_steps(3), 3);
   endtask
 
-  // Every face is offered before its window opens and taken as fast as the tile allows, so each half step begins
-  // with a burst of incoming beats while it waits for the faces of the one before. The step budget still holds.
+  // Every face but +x is offered before its window opens and taken as fast as the tile allows, so each half step
+  // begins with a burst of incoming beats while it waits for the faces of the one before. The +x face is held back
+  // and lands in one burst that ends with the E sweep, while the last plane copies the staged +z face. The step
+  // budget and the pace of the sweep still hold.
   task automatic test_router_ahead();
     load_vectors("periodic");
     set_faces(FACE_AHEAD);
+    face_mode[1] = FACE_HELD;
     power_on_reset();
     clear_tile();
     configure(0);
