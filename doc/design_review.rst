@@ -68,13 +68,14 @@ Plan review
      - serious
      - Macro row moved north (south band about 30 um), 20 um channels that take part of each component's datapath,
        cross-component buses on M6 over the row.
-     - placement runs 007 and 010 (56% placed utilization over the core, pictures in the records); density per band
-       and global-route overflow are not measured yet
+     - placement runs 007, 010 and 013 (56% placed utilization over the core, pictures in the records); global
+       routing of run 013 with no overflow; detailed routing still leaves M6 violations over the row (run 013)
    * - 9
      - A clock spine on M6 reaches the end taps about 100 ps after the centre at the slow corner.
      - serious
      - Balanced H-tree of equal M6 and M7 branches to one tap per pair.
-     - clock-tree run with skew and insertion per corner (not run yet)
+     - runs 011 and 013 with the own clock check per corner; 203 ps of skew at SS on the global-routed database of
+       run 013, a miss listed in the open items
    * - 10
      - A register file draws about 9 mA and drops about 5% through one single-cut stack.
      - minor
@@ -166,8 +167,7 @@ Physical design
      - serious
      - The flow copies every gate until each copy drives at most 16 registers within 20 um and places it where a
        leaf buffer would stand.
-     - run 011 (latency per tree variant); skew and insertion per corner on the routed database with the own clock
-       check (run 013)
+     - run 011 (latency per tree variant); the own clock check per corner on run 013 (not yet within the limits)
    * - 20
      - With the gates copied to the leaves, the enables formed from ``fld_ready`` (360 ps external delay) reach about
        60 gate copies along the south edge within the rest of the cycle. Commit 33bf016 gave each of the 12 read-select
@@ -183,11 +183,12 @@ Physical design
        halo pair and the north pins) overflowed in global routing with the stock 20% derating on top.
      - serious
      - North pins spread at six tracks a pin, no derating on M6 and M7, 10% on M2 to M5.
-     - global routing in runs 011 to 013 (overflow per iteration in the records)
+     - global routing in runs 011 to 013 (overflow per iteration in the records, none left in run 013)
    * - 22
      - The global router drops the double-spacing rule from congested clock nets and restarts its iterations each
        time, so with the rule given at the tree it did not finish.
      - minor
      - The rule is assigned before detailed routing, which honours it, and the M6 to M7 range stays on the global
        router.
-     - rule report of the own rule check on the routed database (run 013)
+     - global routing of run 013 finished with no overflow; the rule report from a detailed-routed database is
+       not made yet

@@ -1,5 +1,5 @@
 011: clock gates at the leaves of the H-tree
-===========================================
+============================================
 
 The first clock trees were built on the placed database of run 010 (commit 6cd551d RTL), each from the same
 ``3_place.odb`` on 4 threads, and measured with propagated clocks, the functional constraints, the placement

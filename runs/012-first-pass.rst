@@ -1,5 +1,5 @@
 012: first pass with the RTL of commit 6363563
-=============================================
+==============================================
 
 The RTL of commit 6363563 (sequencer decisions and halo packing from registers) went through ``make flow-final`` on
 8 threads with the flow of commit 32277a7. It was stopped in global routing.

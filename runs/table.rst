@@ -9,19 +9,20 @@ after the clock tree and its repair, with propagated clocks, both corners loaded
 overflow is the global router's last congestion report (011 and 012 did not converge and were stopped); cell area
 is after placement.
 
-===  =============================================  ==============  ========  ========  =========  ========  ===  ===============
-run  what it decided                                stage reached   WNS (ps)  TNS (ns)  hold (ps)  overflow  DRC  cell area (um2)
-===  =============================================  ==============  ========  ========  =========  ========  ===  ===============
-001  outline from the netlist                       synthesis       n/a       n/a       n/a        n/a       n/a  15,984
-002  no floorplan repair, scan_en false paths       floorplan       -127.9    n/a       n/a        n/a       n/a  15,988
-003  grid against the reserved tracks               floorplan       n/a       n/a       n/a        n/a       n/a  n/a
-004  own scan_en tree, placement not timing-driven  global place    n/a       n/a       n/a        n/a       n/a  n/a
-005  mapper buffers out, improver off               detailed place  -1960.7   n/a       n/a        n/a       n/a  n/a
-006  mapping for delay, RVT unused                  placed          -499.7    -2868.8   -96.3      n/a       n/a  18,926
-007  register files on the core straps              placed          -196.7    -1857.7   -100.6     n/a       n/a  15,872
-008  CI entry point, clock rule added               placed          -196.7    -1857.7   -100.6     n/a       n/a  15,872
-009  two lanes, nearest the planned size            synthesis       n/a       n/a       n/a        n/a       n/a  12,768
-010  selects registered near their loads            placed          -58.0     -2.4      -100.8     n/a       n/a  15,599
-011  clock gates copied to the leaves               clock tree      -206      -15.4     -89.7      1,036     n/a  n/a
-012  decisions from registers, pins spread          global route    -62.9     -1.9      -89.9      153       n/a  15,933
-===  =============================================  ==============  ========  ========  =========  ========  ===  ===============
+===  =============================================  ==============  ========  ========  =========  ========  =======  ===============
+run  what it decided                                stage reached   WNS (ps)  TNS (ns)  hold (ps)  overflow  DRC      cell area (um2)
+===  =============================================  ==============  ========  ========  =========  ========  =======  ===============
+001  outline from the netlist                       synthesis       n/a       n/a       n/a        n/a       n/a      15,984
+002  no floorplan repair, scan_en false paths       floorplan       -127.9    n/a       n/a        n/a       n/a      15,988
+003  grid against the reserved tracks               floorplan       n/a       n/a       n/a        n/a       n/a      n/a
+004  own scan_en tree, placement not timing-driven  global place    n/a       n/a       n/a        n/a       n/a      n/a
+005  mapper buffers out, improver off               detailed place  -1960.7   n/a       n/a        n/a       n/a      n/a
+006  mapping for delay, RVT unused                  placed          -499.7    -2868.8   -96.3      n/a       n/a      18,926
+007  register files on the core straps              placed          -196.7    -1857.7   -100.6     n/a       n/a      15,872
+008  CI entry point, clock rule added               placed          -196.7    -1857.7   -100.6     n/a       n/a      15,872
+009  two lanes, nearest the planned size            synthesis       n/a       n/a       n/a        n/a       n/a      12,768
+010  selects registered near their loads            placed          -58.0     -2.4      -100.8     n/a       n/a      15,599
+011  clock gates copied to the leaves               clock tree      -206      -15.4     -89.7      1,036     n/a      n/a
+012  decisions from registers, pins spread          global route    -62.9     -1.9      -89.9      153       n/a      15,933
+013  gates re-joined, clock rule at routing         detailed route  -222.7    -14.2     -89.3      0         79,540   16,102
+===  =============================================  ==============  ========  ========  =========  ========  =======  ===============
