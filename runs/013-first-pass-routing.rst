@@ -70,8 +70,9 @@ The checks that need no detailed routing ran on ``5_1_grt.odb`` with the final s
     equiv: note: compared only with scan_en = 0
     crossings: 1,995 crossings before the entries were written, none after
 
-The own checks on the same database: SLVT on 13.2% of 109,806 cells, starting utilization 51.63%, and the clock
-check with the platform's wire estimate::
+The own checks on the same database: the scan shift passes all 16 chains (24,241 flops), no control output is
+unknown after reset in the four-state gate simulation, SLVT is on 13.2% of 109,806 cells, the starting utilization
+is 51.63%, and the clock check with the platform's wire estimate reads::
 
     FAIL slow clk skew 202.7 ps, limit 80 ps
     FAIL slow clk insertion 507.0 ps, limit 350 ps
