@@ -65,10 +65,17 @@ Sign-off on the global-routed database
 The checks that need no detailed routing ran on ``5_1_grt.odb`` with the final stage's renaming applied
 (``-D final=5_1_grt_named``)::
 
-    PASS-equivalent: size, structure, crossings, equiv, placement, macros, grid
-      (each failed only on its own pending row, which is now removed)
+    size, structure, crossings, equiv, placement, macros, grid: failed only on their own pending rows,
+      which are now removed
     equiv: note: compared only with scan_en = 0
     crossings: 1,995 crossings before the entries were written, none after
+    rtl: 12425 of 23790 registers' next states differ from the RTL
+    rtl: 539 registers of the RTL have no partner: u_stencil.capture_aux[1][126], ...
+    rtl: 484 registers of the final netlist have no partner: u_current_buffer.u_queue.count[0], ...
+
+The comparison with the RTL fails while the netlist equals the synthesized one, so the difference lies between the
+RTL and synthesis. It is not diagnosed yet: merged or renamed registers would leave partners missing, and the
+front end has misread an indexed part-select once before in this project.
 
 The own checks on the same database: the scan shift passes all 16 chains (24,241 flops), no control output is
 unknown after reset in the four-state gate simulation, SLVT is on 13.2% of 109,806 cells, the starting utilization
