@@ -124,8 +124,8 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 # over 5,723 endpoints, which would have taken hours; setup and hold were repaired after the tree.
 export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_DETAIL_ROUTE_TCL = $(YEE_SCRIPTS)/detail_route_pre.tcl
-# Detailed routing stops after its second pass. In run 013 the first pass ended with 79,540 violations and the second
-# with 30,878, most of them spacing and shorts on M6, the only horizontal layer over the macro row, and each pass took
+# Detailed routing ends with its pass 2 (passes count from 0). In run 013 pass 0 ended with 79,540 violations and pass
+# 1 with 30,878, most of them spacing and shorts on M6, the only horizontal layer over the macro row, and each pass took
 # 15 to 25 minutes on 8 threads. Until the floorplan gives M6 room, further passes only cost time.
 export DETAILED_ROUTE_END_ITERATION = 2
 export PRE_FINAL_REPORT_TCL = $(YEE_SCRIPTS)/final_report_pre.tcl
