@@ -55,9 +55,9 @@ The first attempt ended its first pass with 79,540 violations in 16 minutes (22 
 
 M6 holds 250,000 um of wire, most of it east and west over the macro row, where it is the only horizontal layer and
 a quarter of its tracks is reserved; the power grid's via stacks down to the memories' M4 pins also land on it. That
-attempt was stopped for the floating gate clocks. The second attempt, with the flow capped at two passes, repeated
-the first pass exactly (79,540) and was still in its second pass at the end of the working session, so this run has
-no GDS yet.
+attempt was stopped for the floating gate clocks. The second attempt, with the flow capped at pass 2, repeated the
+first two passes exactly (79,540 and 30,878, as runs at a fixed thread count do) and was still in pass 2 at the end
+of the working session, so this run has no GDS yet.
 
 Sign-off on the global-routed database
 --------------------------------------
@@ -106,5 +106,5 @@ setup after the tree (ps)          -62.9          -222.7
 hold after the tree (ps)           -89.9          -89.3
 hold buffers                       11,183         11,910
 global-route overflow              not converged  0
-detailed-route violations          n/a            79,540 after the first pass
+detailed-route violations          n/a            30,878 after pass 1
 =================================  =============  ==========================

@@ -24,5 +24,5 @@ run  what it decided                                stage reached   WNS (ps)  TN
 010  selects registered near their loads            placed          -58.0     -2.4      -100.8     n/a       n/a      15,599
 011  clock gates copied to the leaves               clock tree      -206      -15.4     -89.7      1,036     n/a      n/a
 012  decisions from registers, pins spread          global route    -62.9     -1.9      -89.9      153       n/a      15,933
-013  gates re-joined, clock rule at routing         detailed route  -222.7    -14.2     -89.3      0         79,540   16,102
+013  gates re-joined, clock rule at routing         detailed route  -222.7    -14.2     -89.3      0         30,878   16,102
 ===  =============================================  ==============  ========  ========  =========  ========  =======  ===============
