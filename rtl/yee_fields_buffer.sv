@@ -109,13 +109,21 @@ module yee_fields_buffer #(
   end
 
   // Output register in 64-bit slices. Each slice has its own one-hot read select, because the 768 pins spread over
-  // the whole south edge, and its own select gate.
+  // the whole south edge. The selects and the output share two clock gates, so fld_ready reaches only two enables.
   logic [767:0] stored_beat [DEPTH];
+  logic         select_clock;
   logic         output_clock;
 
   for (genvar j = 0; j < DEPTH; j++) begin : g_beat
     assign stored_beat[j] = {b_part[j], e_part[j]};
   end
+
+  yee_clock_gate u_select_gate (
+    .clock       (clk),
+    .enable      (load || reset || flushing),
+    .test_enable (test_enable),
+    .gated_clock (select_clock)
+  );
 
   yee_clock_gate u_output_gate (
     .clock       (clk),
@@ -125,26 +133,11 @@ module yee_fields_buffer #(
   );
 
   for (genvar s = 0; s < 12; s++) begin : g_slice
-    logic             restart;
-    logic             select_clock;
     logic [DEPTH-1:0] read_select;
     logic [63:0]      slice_data;
 
-    // Each slice restarts its select from a register of its own, a cycle after reset or flushing. The late restart
-    // changes nothing because the cycle after either one has no complete entry, so nothing loads.
-    (* keep *) always_ff @(posedge clk) begin
-      restart <= reset || flushing;
-    end
-
-    yee_clock_gate u_select_gate (
-      .clock       (clk),
-      .enable      (load || restart),
-      .test_enable (test_enable),
-      .gated_clock (select_clock)
-    );
-
-    always_ff @(posedge select_clock) begin
-      if (restart)
+    (* keep *) always_ff @(posedge select_clock) begin
+      if (reset || flushing)
         read_select <= DEPTH'(1);
       else
         read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
@@ -158,14 +151,6 @@ module yee_fields_buffer #(
 
     always_ff @(posedge output_clock) begin
       fld_data[64*s +: 64] <= slice_data;
-    end
-  end
-
-  // The delayed restart relies on an empty buffer in the cycle after reset or flushing
-  always @(posedge clk) begin
-    if (!reset) begin
-      restart_idle : assert (!(g_slice[0].restart && load))
-        else $error("yee_fields_buffer: beat loaded while the read selects restart");
     end
   end
 
