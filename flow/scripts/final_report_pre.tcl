@@ -6,8 +6,8 @@ set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 
 # unique names in the netlist
-# Instances and nets share one namespace in Verilog, and the high-fanout trees of placement name a buffer and its
-# output net alike. Such nets get a suffix before the netlist is written.
+# Instances and nets share one namespace in Verilog. Up to run 013 the high-fanout trees of placement named a buffer
+# and its output net alike; any such net still gets a suffix before the netlist is written.
 set block [ord::get_db_block]
 set renamed 0
 foreach net [$block getNets] {

@@ -26,7 +26,7 @@ proc tree_buffer {block master name input location} {
     $inst setLocation {*}$location
     $inst setPlacementStatus PLACED
     [$inst findITerm A] connect $input
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_net]
     [$inst findITerm Y] connect $net
     return $net
 }
