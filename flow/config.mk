@@ -44,11 +44,16 @@ export ASAP7_USE_VT = LVT RVT SLVT
 # other script maps for delay against a target, which we set 300 ps inside the clock for the wires and the select
 # fanout that synthesis does not see (20 ps short before placement, 6% more cells).
 export ADDER_MAP_FILE :=
-export SYNTH_ARGS = -noabc
+# The state-machine pass is off. In run 013 it recoded the write-data selects of the field macros (data_select)
+# to one-hot, and the comparison with the RTL could not pair them, so all 1,536 write-data pins differed. Binary
+# selects cost about 950 cells (0.3% of the cell area).
+export SYNTH_ARGS = -noabc -nofsm
 export ABC_AREA = 1
 export ABC_CLOCK_PERIOD_IN_PS = 600
 export SYNTH_REPEATABLE_BUILD = 1
 export SYNTH_MEMORY_MAX_BITS = 4096
+# register arrays as flip-flops before synthesis widens them
+export SYNTH_CANONICALIZE_TCL = $(YEE_SCRIPTS)/synth_canonicalize.tcl
 
 # floorplan
 export PRE_FLOORPLAN_TCL = $(YEE_SCRIPTS)/floorplan.tcl

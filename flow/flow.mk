@@ -53,7 +53,7 @@ endef
 	ci-flow flow-clean FORCE
 
 $(FLOW_STAMPS)/yosys.key: FORCE
-	$(call flow_key,$(FLOW_DESIGN) $(FLOW_RTL),$(FLOW_LATER_VARS),grep create_clock flow/constraints/yee_tile_func.sdc;)
+	$(call flow_key,$(FLOW_DESIGN) $(FLOW_RTL) flow/scripts/synth_canonicalize.tcl,$(FLOW_LATER_VARS),grep create_clock flow/constraints/yee_tile_func.sdc;)
 
 $(FLOW_STAMPS)/yosys.done: $(FLOW_STAMPS)/yosys.key
 	$(FLOW_ORFS) do-yosys-canonicalize do-yosys
