@@ -75,11 +75,15 @@ export MACRO_ROWS_HALO_Y = 1.08
 export YEE_PAIR_CHANNEL = 20
 
 # power grid and reserved tracks
-# The core's M9 straps, centred 0.088 um from the core edge and repeated every 5.376 um, fall midway between two
-# reserved M7 tracks. The register files are placed on the same lattice (macro_place.tcl).
+# The core's M9 straps, centred 0.088 um from the core edge and repeated every 10.752 um, fall midway between two
+# reserved M7 tracks. The register files are placed on the same lattice (macro_place.tcl), two pitches apart.
+# At 5.376 um (run 013) the stacks down to the rails cut the M4 and M6 tracks next to every rail once per 5.4 um,
+# and detailed routing left tens of thousands of shorts and spacing faults on those layers. A stack carries a few
+# tens of microamperes at either pitch, so the drop along the rails stays far below the limit.
 export PDN_TCL = $(YEE_SCRIPTS)/power_grid.tcl
 export YEE_STRAP_OFFSET = 0.088
-export YEE_STRAP_PITCH = 5.376
+export YEE_STRAP_PITCH = 10.752
+export YEE_REGFILE_STRAPS = 2
 export POST_PDN_TCL = $(YEE_SCRIPTS)/clock_rules.tcl
 
 # placement
@@ -130,9 +134,12 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_DETAIL_ROUTE_TCL = $(YEE_SCRIPTS)/detail_route_pre.tcl
 # Detailed routing ends with its pass 2 (passes count from 0). In run 013 pass 0 ended with 79,540 violations and pass
-# 1 with 30,878, most of them spacing and shorts on M6, the only horizontal layer over the macro row, and each pass took
-# 15 to 25 minutes on 8 threads. Until the floorplan gives M6 room, further passes only cost time.
+# 1 with 30,878, with 21 to 43 minutes a pass. Most lay on the via stacks of the power grid, so further passes
+# only cost time until the grid leaves the router room.
 export DETAILED_ROUTE_END_ITERATION = 2
+# Antenna repair after detailed routing calls the router again, with all its passes, up to five times. It is left
+# out while the route is not clean; the antenna check still runs and its report is kept with the run.
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export PRE_FINAL_REPORT_TCL = $(YEE_SCRIPTS)/final_report_pre.tcl
 # The register files ship without a layout.
 export GDS_ALLOW_EMPTY = fake.*

@@ -67,9 +67,10 @@ foreach pair $pairs {
 
 # plane-delay groups, pins to the west, a pin-access channel between neighbours
 # Each file is centred on a VSS and VDD pair of the core's M9 straps, which then cross its middle, and the files
-# stand three strap pitches apart. That leaves channels of about 8 um that hold a strap pair of their own, so the
-# rails there have stacks to reach.
+# stand YEE_REGFILE_STRAPS strap pitches apart. That leaves channels of about 15 um that hold a strap pair of their
+# own, so the rails there have stacks to reach.
 set strap_pitch $::env(YEE_STRAP_PITCH)
+set file_pitch [expr {$::env(YEE_REGFILE_STRAPS) * $strap_pitch}]
 set pair_centre [expr {[micron [$core xMin]] + $::env(YEE_STRAP_OFFSET) + 0.128}]
 foreach {group pair_index} $groups {
     set names [lmap wrapper $group {find_macro $wrapper}]
@@ -77,11 +78,11 @@ foreach {group pair_index} $groups {
     set width [micron [$master getWidth]]
     set height [micron [$master getHeight]]
     set boundary [expr {$row_left + ($pair_index + 1) * $pair_width}]
-    set first [expr {$boundary - 3 * $strap_pitch}]
+    set first [expr {$boundary - $file_pitch}]
     set middle [expr {$pair_centre + round(($first - $pair_centre) / $strap_pitch) * $strap_pitch}]
     set y [expr {$row_bottom - 2 * $::env(MACRO_ROWS_HALO_Y) - $height}]
     foreach name $names {
         place_macro -macro_name $name -location [list [expr {$middle - $width / 2}] $y] -orientation R0
-        set middle [expr {$middle + 3 * $strap_pitch}]
+        set middle [expr {$middle + $file_pitch}]
     }
 }

@@ -12,7 +12,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # core grid, whose M9 straps are the block's supply pins
 # M9 straps are 0.12 um wide and centred midway between two reserved M7 tracks (every 0.256 um from x = 0.016), so
 # a stack down to the rails keeps 52 nm from both. pdngen counts the offset to the strap's centre from the core edge
-# at 1.08 um, and the pitch is 21 of those periods.
+# at 1.08 um, and the pitch is 42 of those periods.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
