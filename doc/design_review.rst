@@ -174,9 +174,10 @@ Physical design
        slices its own gate on the same enable, which made the path 105 ps longer at placement (-100.0 ps in run 013
        against +5.2 ps in run 012).
      - serious
-     - None in the RTL yet: the port needs the output register to load in the cycle of a transfer, so ``fld_ready``
-       must reach all 768 enables. A second output register (768 flops) or a built enable tree from the pin are the
-       candidates.
+     - Commit 8cc90f1 goes back to the one shared select gate. The port needs the output register to load in the
+       cycle of a transfer, so ``fld_ready`` must still reach all 768 enables; a second output register (768 flops)
+       or an enable tree built by location to the gate copies are the candidates. The repair's own buffering of that
+       enable was a chain of ten buffers (735 ps from the pin to a copy in run 013's sign-off timing).
      - sign-off timing at SS (listed in the open items while it misses)
    * - 21
      - Over the macro row M6 is the only horizontal layer, a quarter of it reserved, and the centre column (the
@@ -192,3 +193,27 @@ Physical design
        router.
      - global routing of run 013 finished with no overflow; the rule report from a detailed-routed database is
        not made yet
+   * - 23
+     - The grid's via stacks from M9 down to the rails land a 0.120 x 0.054 um pad on M4 and M6 at each rail, where
+       the row-based M6 tracks next to the rail lie 0.034 um away. With straps every 5.376 um no such track runs
+       further than 5.4 um, although the global router counts it as free.
+     - serious
+     - Straps every 10.752 um, register files two strap pitches apart (run 014). A track grid that keeps the
+       tracks off the stack pads, or stacks only in columns that carry no signal track, is still to come.
+     - the marker count by layer and place from ``flow/scripts/drc_markers.py`` in runs 013 and 014 (98.6% of the
+       M6 markers of run 013 within 0.3 um of a strap)
+   * - 24
+     - Each register file is fed by stacks of one or two cuts a level down to one M4 pin stripe, against the four
+       cuts a level that the plan asks for, and sign-off's drop check reads 8.4% on VDD and 10.0% on VSS at the
+       register files.
+     - serious
+     - None yet: larger stacks need a wider landing than the 0.12 um strap gives between two reserved M7 tracks.
+     - sign-off drop check (listed in the open items while it misses)
+   * - 25
+     - Synthesis widened register arrays whose words are written together and named the flip-flops after the wide
+       word, and its state-machine pass recoded the write-data selects of the field memories, so the sign-off
+       comparison with the RTL could not pair 12,425 registers.
+     - serious
+     - Arrays are mapped to flip-flops before synthesis and the state-machine pass is off (commit 414f101, +405
+       cells).
+     - sign-off check rtl on the synthesized netlist of that commit; gate simulation of run 013's netlists

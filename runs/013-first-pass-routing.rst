@@ -53,11 +53,34 @@ The first attempt ended its first pass with 79,540 violations in 16 minutes (22 
     Short                0   1525     62    989     18   2371     12     95      1   3386      1     16
     eolKeepOut           0   3445      0   1366      0   3498      0    395      0    107      0     51
 
-M6 holds 250,000 um of wire, most of it east and west over the macro row, where it is the only horizontal layer and
-a quarter of its tracks is reserved; the power grid's via stacks down to the memories' M4 pins also land on it. That
-attempt was stopped for the floating gate clocks. The second attempt, with the flow capped at pass 2, repeated the
-first two passes exactly (79,540 and 30,878, as runs at a fixed thread count do) and was still in pass 2 at the end
-of the working session, so this run has no GDS yet.
+The second attempt, with the flow capped at pass 2, repeated the first two passes exactly (79,540 and 30,878) and was
+still in pass 2 at the end of a working session. A third attempt, capped at pass 1 on 10 threads, repeated both figures
+again, so the router's result here does not depend on the thread count. It took 42 minutes, and fill, the final report
+and the GDS another 13. Antenna repair after routing was left out (it calls the router again up to five times), and
+the antenna report is empty.
+
+Where the markers lie
+---------------------
+
+``flow/scripts/drc_markers.py`` sorts the 30,878 markers of ``5_route_drc.rpt`` by layer and by their distance to the
+nearest M9 strap centre, where the grid's via stacks from M9 down to the rails stand. A band of 0.3 um on either side
+of the VDD and the VSS strap covers 22% of the width::
+
+    layer  markers  within 0.3 um of a strap  share
+    M6       8,760     8,641                   98.6%
+    M4       8,106     5,120                   63.2%
+    M3       5,322     3,361                   63.2%
+    M2       6,546     2,234                   34.1%
+
+The flow's routing picture (``final_ir_drop`` in the reports) shows the same markers as vertical stripes at the strap
+pitch along both cell bands. Most of the M6 markers (7,695 of 8,760) are in the cell rows, not over the macro row as
+we had assumed. Each stack lands a 0.120 x 0.054 um pad on M6 at the rail's height (``via6_7_120_54_1_2``), and the
+row-based M6 tracks next to each rail lie 0.034 um from it, so every stack cuts the first and the fourth track of the
+rows on either side. With straps every 5.376 um, those two tracks of four never run further than 5.4 um, while the
+global router counts them as free in most gcells (M6 usage 31.8%). The M4 pads cut the tracks next to each rail
+likewise. The drop that the flow's final report estimates (vectorless, 244 mW at SS) is 0.8 mV on average and 58 mV
+at its worst, in one gcell beside a memory near x = 330 um (read off the flow's drop picture); sign-off's drop check
+is the figure that counts.
 
 Sign-off on the global-routed database
 --------------------------------------
@@ -87,6 +110,70 @@ is 51.63%, and the clock check with the platform's wire estimate reads::
 
 That estimate puts the platform's average clock resistance on every clock wire, so it is pessimistic for the trunk
 on M6 and M7; the routed figure is the one that counts and is not measured yet.
+
+Sign-off on the GDS
+-------------------
+
+``signoff run`` ran on the GDS of this run in five groups side by side (function's gate simulation, logic, layout,
+decks, timing; each with its own ``--out``), from a checkout of commit 8e281b8, the flow and RTL of this run. Both
+modes and all three corners are timed in the timing group. What passed: size, structure, equiv, crossings,
+placement, macros, grid, sdc, constrained, exceptions, corners, parasitics, antenna (the kit has no antenna rules),
+power (212.6 mW on the workload at SS, 149.8 mW of it in the memories' estimates) and gatesim (the bench passes on
+the synthesized and the final netlist from three random starts and from all ones); these failed only on their stale
+pending rows. What failed::
+
+    rtl      12,425 registers and 1,536 macro inputs differ (synthesis renaming, see below)
+    routing  30,212 router markers, 5,980 shorts
+    lvs      698 shorts between nets in the traced GDS
+    ir       10.0% on VSS (70.3 mV) and 8.4% on VDD at u_rf_plane_a1.u_macro, limit 3%
+    slack    setup/func/SS -357 ps, fld_ready to u_fields_buffer.u_output_gate.u_cell_copy30/ENA (683 endpoints)
+             hold/func/FF -88.8 ps, u_apb_bridge.held_write_data[13] to held_write_data[7]/SI (2,235 endpoints)
+             output_hold/FF -18.7 ps at pslverr; the shift mode meets setup (+130 ps at SS) and misses hold alike
+    clocks   port skew 68.9 ps at SS (limit 45.5 ps) at u_fields_buffer.fld_data[293]; clock slew 109.5 ps at TT
+             (limit 60) at u_stencil.lane_upper1[9]
+    electrical  3,373 pins over the 320 ps slew limit at SS, 19 over the capacitance limit
+
+The extracted clock reached the registers at 340 ps on average at SS, with a skew of 171 ps. The worst setup path
+spends 735 ps between the ``fld_ready`` pin and the gate copy's enable, in a chain of ten buffers that the repair
+built::
+
+    0.7247   input external delay (360 ps after the mean clock arrival)
+    0.7526 v input700/Y (BUFx12f_ASAP7_75t_SL)
+    0.8198 ^ _081570_/Y (NOR2x2_ASAP7_75t_SL)
+    ...      eight buffers (rebuffer*, wire*)
+    1.4593 v u_fields_buffer.u_output_gate.u_cell_copy30/ENA (ICGx4_ASAP7_75t_SL)
+    1.1023   data required time
+    -0.3570  slack (VIOLATED)
+
+Each register file draws 6.3 mW on the workload (5.9 mW of it the internal power of its Liberty view), twice a
+256 x 128 memory's 3.1 mW, and hangs on stacks of one or two cuts a level: 5 or 6 stacks per net for its 11 M4
+stripes per net, where the plan asks for four cuts a level. About 10 mA through six stacks of some 57 ohm each
+accounts for the 70 mV.
+
+The comparison with the RTL failed because synthesis widened register arrays whose words are all written together
+and named the flip-flops after the wide word (``u_stencil.capture_e[1][5]`` became ``capture_e[0][133]``), and its
+state-machine pass recoded the 12 write-data selects of the field memories to one-hot. Nothing was misread: the gate
+simulation passes. Commit 414f101 maps the arrays before synthesis and turns the state-machine pass off, after
+which the comparison passes on the synthesized netlist (+405 cells, +70 um2).
+
+The own checks on ``6_final.odb`` (``make checks``): scan shift through all 16 chains, reset four-state check, SLVT
+13.2%, utilization 51.63% pass. The clock check with extracted parasitics::
+
+    FAIL slow clk skew 175.5 ps, limit 80 ps
+    FAIL slow clk insertion 468.6 ps, limit 350 ps
+    FAIL typical clk skew 156.6 ps, limit 80 ps
+    FAIL typical clk insertion 391.8 ps, limit 350 ps
+    FAIL fast clk skew 148.6 ps, limit 80 ps
+    FAIL fast clk insertion 353.8 ps, limit 350 ps
+
+and the rule report meets (b) and (c) and fails (a) with 22 findings: 1,543 segments of trunk nets lie on M2 to M5
+away from any pin (the detailed router left the M6 to M7 range, as in ``clknet_0_clk`` on M2 and M3 46 um from its
+pins), and 187 trunk shapes lie closer than double spacing, some of them shorted to VSS.
+
+The routed layout (M2 to M7 only), ``runs/013-routed.png``:
+
+.. image:: 013-routed.png
+   :width: 600
 
 Next
 ----
