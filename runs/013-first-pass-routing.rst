@@ -125,6 +125,8 @@ pending rows. What failed::
     rtl      12,425 registers and 1,536 macro inputs differ (synthesis renaming, see below)
     routing  30,212 router markers, 5,980 shorts
     lvs      698 shorts between nets in the traced GDS
+    drc      22 of 25 rules break in the 157 of 784 windows that the deck ran on, most of them
+             "M6 may not bend" (3,185), "M4 may not bend" (1,556) and M4 spacing (1,356 and 647)
     ir       10.0% on VSS (70.3 mV) and 8.4% on VDD at u_rf_plane_a1.u_macro, limit 3%
     slack    setup/func/SS -357 ps, fld_ready to u_fields_buffer.u_output_gate.u_cell_copy30/ENA (683 endpoints)
              hold/func/FF -88.8 ps, u_apb_bridge.held_write_data[13] to held_write_data[7]/SI (2,235 endpoints)

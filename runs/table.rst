@@ -24,5 +24,6 @@ run  what it decided                                stage reached   WNS (ps)  TN
 010  selects registered near their loads            placed          -58.0     -2.4      -100.8     n/a       n/a      15,599
 011  clock gates copied to the leaves               clock tree      -206      -15.4     -89.7      1,036     n/a      n/a
 012  decisions from registers, pins spread          global route    -62.9     -1.9      -89.9      153       n/a      15,933
-013  gates re-joined, clock rule at routing         detailed route  -222.7    -14.2     -89.3      0         30,878   16,102
+013  gates re-joined, clock rule at routing         GDS             -222.7    -14.2     -89.3      0         30,878   16,102
+014  straps every 10.752 um, RTL names kept         GDS             -28.3     -0.26     -89.5      0         28,578   16,148
 ===  =============================================  ==============  ========  ========  =========  ========  =======  ===============
