@@ -130,11 +130,13 @@ export SETUP_SLACK_MARGIN = 0
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(YEE_SCRIPTS)/global_route_pre.tcl
+export POST_GLOBAL_ROUTE_TCL = $(YEE_SCRIPTS)/global_route_post.tcl
 # Overflow that the router's iterations leave is written to the congestion report and recorded with the run, so that
 # detailed routing and sign-off still show every other class of violation.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
-# The repair after global routing is left out. On run 013 its hold pass resized one cell every one or two seconds
-# over 5,723 endpoints, which would have taken hours; setup and hold were repaired after the tree.
+# The flow's repair after global routing is left out. On run 013 its hold pass resized one cell every one or two
+# seconds over 5,723 endpoints, which would have taken hours; hold is repaired after the tree. Slew, capacitance and
+# setup are repaired in our own hook after global routing instead (global_route_post.tcl, run 015).
 export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_DETAIL_ROUTE_TCL = $(YEE_SCRIPTS)/detail_route_pre.tcl
 # Detailed routing ends with its pass 2 (passes count from 0). In run 013 pass 0 ended with 79,540 violations and pass

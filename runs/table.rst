@@ -26,5 +26,5 @@ run  what it decided                                stage reached   WNS (ps)  TN
 012  decisions from registers, pins spread          global route    -62.9     -1.9      -89.9      153       n/a      15,933
 013  gates re-joined, clock rule at routing         GDS             -222.7    -14.2     -89.3      0         30,878   16,102
 014  straps every 10.752 um, RTL names kept         GDS             -28.3     -0.26     -89.5      0         28,578   16,148
-015  enable trees to the gate copies                clock tree      -10.5     -0.09     -89.5      n/a       n/a      16,148
+015  enable trees, repair after global routing      global route    -10.5     -0.09     -89.5      0         n/a      16,148
 ===  =============================================  ==============  ========  ========  =========  ========  =======  ===============
