@@ -113,6 +113,10 @@ of insertion at SS (181.2 and 421.8 ps at FF), with ``u_fields_buffer.g_entry[0]
 earliest; the rule report meets (b) and (c) and fails (a) with 820 trunk segments on M2 to M5 away from any pin and
 157 trunk shapes closer than double spacing.
 
+``make views`` on this database (``VIEWS_SOURCE`` set to run 014's results) wrote the GDS, the abstract, the
+reserved-track list, Liberty and SPEF for the slow, typical and fast corners, the netlist and both SDCs, and its own
+check found no obstruction or pin of the abstract on the 514 reserved M6 and 2,169 reserved M7 tracks.
+
 Next
 ----
 
