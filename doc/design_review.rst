@@ -174,11 +174,12 @@ Physical design
        slices its own gate on the same enable, which made the path 105 ps longer at placement (-100.0 ps in run 013
        against +5.2 ps in run 012).
      - serious
-     - Commit 8cc90f1 goes back to the one shared select gate. The port needs the output register to load in the
-       cycle of a transfer, so ``fld_ready`` must still reach all 768 enables; a second output register (768 flops)
-       or an enable tree built by location to the gate copies are the candidates. The repair's own buffering of that
-       enable was a chain of ten buffers (735 ps from the pin to a copy in run 013's sign-off timing).
-     - sign-off timing at SS (listed in the open items while it misses)
+     - ``fld_ready``, ``cur_valid`` and the halo output's ready are taken into registers at their pins, and the
+       fields buffer and the halo output get a second output slot for the beat that arrives meanwhile (commit
+       ef976d0, 778 flip-flops). Each 64-bit slice of the outputs then got its own copy of the slot select (commit
+       db26436), because one select register with 768 loads missed by 271 ps at placement in run 017.
+     - the bench (cycle check of ``cur_ready``, 1,056 cycles a step); placement of run 018 (-5.2 ps at SS, no port
+       path among the worst)
    * - 21
      - Over the macro row M6 is the only horizontal layer, a quarter of it reserved, and the centre column (the
        halo pair and the north pins) overflowed in global routing with the stock 20% derating on top.
@@ -198,17 +199,19 @@ Physical design
        the row-based M6 tracks next to the rail lie 0.034 um away. With straps every 5.376 um no such track runs
        further than 5.4 um, although the global router counts it as free.
      - serious
-     - Straps every 10.752 um, register files two strap pitches apart (run 014). A track grid that keeps the
-       tracks off the stack pads, or stacks only in columns that carry no signal track, is still to come.
-     - the marker count by layer and place from ``flow/scripts/drc_markers.py`` in runs 013 and 014 (98.6% of the
-       M6 markers of run 013 within 0.3 um of a strap)
+     - Straps every 10.752 um, register files two strap pitches apart (run 014). Each M5-to-M6 pad is then drawn
+       as the kit's 32 nm via, the M6 row tracks lie on the rail and 0.068, 0.135 and 0.202 um above it, the
+       reserved M6 track is the one at 0.135 um, and the M4 pad of each stack sits on an M4 track (commit 8325dc9).
+     - the marker count by layer and place from ``flow/scripts/drc_markers.py`` in runs 013, 014 and 016 (98.6% of
+       the M6 markers of run 013 within 0.3 um of a strap; M6 markers 4,936 in run 014 and 468 in run 016)
    * - 24
      - Each register file is fed by stacks of one or two cuts a level down to one M4 pin stripe, against the four
        cuts a level that the plan asks for, and sign-off's drop check reads 8.4% on VDD and 10.0% on VSS at the
        register files.
      - serious
-     - None yet: larger stacks need a wider landing than the 0.12 um strap gives between two reserved M7 tracks.
-     - sign-off drop check (listed in the open items while it misses)
+     - Four more M9 strap pairs cross each register file, and each supply net reaches all eleven of its pins by
+       its own stacks, 55 a net, jogged on M5 to keep the M6 track free (commit 8325dc9).
+     - sign-off drop check on run 018 (listed in the open items while it misses)
    * - 25
      - Synthesis widened register arrays whose words are written together and named the flip-flops after the wide
        word, and its state-machine pass recoded the write-data selects of the field memories, so the sign-off
@@ -217,3 +220,19 @@ Physical design
      - Arrays are mapped to flip-flops before synthesis and the state-machine pass is off (commit 414f101, +405
        cells).
      - sign-off check rtl on the synthesized netlist of that commit; gate simulation of run 013's netlists
+   * - 26
+     - The tree builder does not balance the delay of the clock-gate copies, and it placed leaf buffers up to 141 um
+       from their last-level buffer (run 014: skew 203 ps and insertion 534 ps at SS, 11,292 hold buffers).
+     - serious
+     - The flow builds its own H-tree from the floorplan (``flow/scripts/clock_trunk.tcl``): levels and buffer sites
+       by position, taps of at most 12 leaves within 20 um, the gate copies and the memories as leaves, and the
+       builder only below the taps (commit fdd3e54).
+     - the own clock check per corner (on run 014's placement the tree's estimate read 94.8 ps skew and 429 ps
+       insertion at SS, with 7,806 hold buffers; still over the limits)
+   * - 27
+     - The outline followed the netlist, so that a change after the freeze moved every macro and pin (the port
+       registers grew the die in run 017's first floorplan).
+     - minor
+     - The outline is fixed at 555.12 x 138.78 um (``YEE_DIE_SIZE``), and the utilization check compares the
+       frozen outline with the limit instead (commit 351e228).
+     - the utilization check and its second bad case in CI

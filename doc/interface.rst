@@ -148,13 +148,13 @@ B half step or in the halo-only pass.
    * - 383:256
      - Jz
 
-The tile holds up to seven current beats, and ``cur_ready`` is high exactly while it holds fewer than seven. The
-flush state and core reset are the exceptions (section Run control). ``cur_ready`` comes from a register, so it gives
-the count after each rising edge of ``clk``. A beat counts from the edge at which it transfers. It stops counting at
-the edge at which its word leaves the buffer for the update lanes, which is five cycles before the edge at which the
-word's fields beat transfers, as long as ``fld_ready`` has been high throughout the run. For example, with seven
-beats held, a fields beat that transfers at edge n means that ``cur_ready`` was high from edge n - 5 on, until the
-next beat transferred.
+The tile holds up to seven current beats in the delivered two-lane build (eight with four lanes), and ``cur_ready`` is
+high exactly while it holds fewer than that depth. The flush state and core reset are the exceptions (section Run
+control). ``cur_ready`` comes from a register, so it gives the count after each rising edge of ``clk``. A beat counts
+from the edge at which it transfers. It stops counting at the edge at which its word leaves the buffer for the update
+lanes, which is five cycles before the edge at which the word's fields beat transfers, as long as ``fld_ready`` has
+been high throughout the run. For example, in the two-lane build with seven beats held, a fields beat that transfers
+at edge n means that ``cur_ready`` was high from edge n - 5 on, until the next beat transferred.
 
 In the flush state (Run control) beats are taken and discarded.
 

@@ -147,10 +147,11 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 # setup are repaired in our own hook after global routing instead (global_route_post.tcl, run 015).
 export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_DETAIL_ROUTE_TCL = $(YEE_SCRIPTS)/detail_route_pre.tcl
-# Detailed routing ends with its pass 2 (passes count from 0). In run 013 pass 0 ended with 79,540 violations and pass
-# 1 with 30,878, with 21 to 43 minutes a pass. Most lay on the via stacks of the power grid, so further passes
-# only cost time until the grid leaves the router room.
-export DETAILED_ROUTE_END_ITERATION = 2
+# Detailed routing ends with its pass 6 (passes count from 0). The cap of three passes (runs 013 to 016) was set
+# while the grid's stack pads blocked the M6 and M4 tracks. With the pads clear (run 016) the markers fell from
+# 71,350 to 18,745 in pass 1, but pass 2 removed only a tenth of the rest; later passes change the router's
+# offsets and costs. Run 018 measures what they gain.
+export DETAILED_ROUTE_END_ITERATION = 6
 # Antenna repair after detailed routing calls the router again, with all its passes, up to five times. It is left
 # out while the route is not clean; the antenna check still runs and its report is kept with the run.
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1

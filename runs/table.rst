@@ -7,7 +7,8 @@ uncertainty, after the setup repair on the legal placement (from 010 on in the f
 and 005 (legal placement before its repair). Hold is before the clock tree, with ideal clocks, up to run 010. From run 011 on, WNS, TNS and hold are
 after the clock tree and its repair, with propagated clocks, both corners loaded and the placement estimate;
 overflow is the global router's last congestion report (011 and 012 did not converge and were stopped); cell area
-is after placement.
+is after placement. Run 017 stopped after placement, so its WNS and TNS are the placement estimate. Run 016's DRC is
+the router's marker count after its pass 2, as for 013 and 014.
 
 ===  =============================================  ==============  ========  ========  =========  ========  =======  ===============
 run  what it decided                                stage reached   WNS (ps)  TNS (ns)  hold (ps)  overflow  DRC      cell area (um2)
@@ -27,4 +28,6 @@ run  what it decided                                stage reached   WNS (ps)  TN
 013  gates re-joined, clock rule at routing         GDS             -222.7    -14.2     -89.3      0         30,878   16,102
 014  straps every 10.752 um, RTL names kept         GDS             -28.3     -0.26     -89.5      0         28,578   16,148
 015  enable trees, repair after global routing      global route    -10.5     -0.09     -89.5      0         n/a      16,148
+016  stack pads off the M6 and M4 tracks            detailed route  -70.2     -2.78     -90.1      0         16,885   n/a
+017  port inputs registered, outline frozen         placed          -271.2    -171.4    n/a        n/a       n/a      n/a
 ===  =============================================  ==============  ========  ========  =========  ========  =======  ===============
