@@ -34,6 +34,14 @@ model = ["sim/fakeregfile_32x46.v"]
 [power]
 workload = "test=workload"
 
+# The design's own bench sees only the ports. This one adds a check at every macro that no memory is written late in a
+# core reset, which the ports cannot show, so it counts for coverage and mutants but not at a release.
+[[extra_bench]]
+top = "yee_tile_tb"
+files = ["tb/yee_tile_tb.sv", "tb/yee_tile_write_check.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=core_reset +write_check", "+test=apb_reset +write_check"]
+
 # scan is stitched by the flow
 [[inserted]]
 hold = { scan_en = 0 }

@@ -578,6 +578,17 @@ module yee_tile_tb;
     if (presetn && rst_n && pready === 1'b1 && !(psel && penable)) fail("pready high outside an access");
   end
 
+  // Hooks of the memory write check (tb/yee_tile_write_check.sv), which an extra bench binds to every macro. A CTRL
+  // write lets the memories be written again after a core reset. With +write_check every macro must report in, so
+  // that a bind that finds no macro fails.
+  localparam int MACROS = 24;
+  int write_checks = 0;
+  bit command_since_reset = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) command_since_reset = 1'b0;
+  end
+
   // APB master
   task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] data,
                             input logic [3:0] strobe, input bit wait_edge, output logic [31:0] read_data,
@@ -588,6 +599,7 @@ module yee_tile_tb;
       @(posedge pclk);
       #0.5;
     end
+    if (write && address == ADDR_CTRL) command_since_reset = 1'b1;
     psel = 1'b1;
     penable = 1'b0;
     pwrite = write;
@@ -1472,6 +1484,8 @@ module yee_tile_tb;
     endcase
 
     repeat (20) @(posedge clk);
+    if ($test$plusargs("write_check") && write_checks != MACROS)
+      fail($sformatf("memory write check bound to %0d macros, not %0d", write_checks, MACROS));
     $display("%s: %0d halo beats and %0d fields beats checked", test_name, hout_count, fields_count);
     if (errors == 0 && hout_count > 0 && fields_count > 0) $display("BENCH PASS");
     else $display("BENCH FAIL: %0d errors", errors);

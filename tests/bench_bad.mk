@@ -1,11 +1,15 @@
 # The bench against RTL with a known fault, outside CI. Each patch in tests/cases goes onto a copy of rtl/, and its
 # run must end in BENCH FAIL.
 BAD_BUILD ?= build/bench_bad
-BAD_CASES := current_ready_late field_write_in_reset
+BAD_CASES := current_ready_late field_write_in_reset unread_write_in_reset
 
 # the fault, and the run that must see it
 current_ready_late_RUN := +test=workload
 field_write_in_reset_RUN := +test=core_reset
+unread_write_in_reset_RUN := +test=core_reset +write_check
+
+# checks that only the extra bench holds
+unread_write_in_reset_FILES := tb/yee_tile_write_check.sv
 
 BAD_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 BAD_MODELS := sim/fakeram_256x128.v sim/fakeregfile_32x46.v sim/ICGx1_ASAP7_75t_R.v
@@ -14,14 +18,14 @@ BAD_MODELS := sim/fakeram_256x128.v sim/fakeregfile_32x46.v sim/ICGx1_ASAP7_75t_
 
 bench-bad: $(BAD_CASES:%=$(BAD_BUILD)/%.failed)
 
-$(BAD_BUILD)/%.failed: tests/cases/%.patch tb/yee_tile_tb.sv $(BAD_MODELS)
+$(BAD_BUILD)/%.failed: tests/cases/%.patch tb/yee_tile_tb.sv tb/yee_tile_write_check.sv $(BAD_MODELS)
 	rm -rf $(BAD_BUILD)/$* $@
 	mkdir -p $(BAD_BUILD)/$*
 	cp -r rtl $(BAD_BUILD)/$*/rtl
 	patch -d $(BAD_BUILD)/$* -p1 --no-backup-if-mismatch < $<
 	$(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-TIMESCALEMOD \
 		--timescale 1ns/1ps -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" --Mdir $(BAD_BUILD)/$*/obj \
-		--top-module yee_tile_tb $(BAD_MODELS) $(addprefix $(BAD_BUILD)/$*/,$(BAD_RTL)) tb/yee_tile_tb.sv \
+		--top-module yee_tile_tb $(BAD_MODELS) $(addprefix $(BAD_BUILD)/$*/,$(BAD_RTL)) tb/yee_tile_tb.sv $($*_FILES) \
 		> $(BAD_BUILD)/$*.build.log 2>&1
 	$(BAD_BUILD)/$*/obj/Vyee_tile_tb $($*_RUN) > $(BAD_BUILD)/$*.log 2>&1 || true
 	@if grep -q '^BENCH FAIL' $(BAD_BUILD)/$*.log && ! grep -q '^BENCH PASS' $(BAD_BUILD)/$*.log; then \
