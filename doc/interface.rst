@@ -476,10 +476,11 @@ between the clocks. ``pready`` is low until the acknowledge returns and then hig
      - both ends of the handshake return to zero
 
 A core reset alone (``rst_n`` low) returns every core register to its reset value, stops any run at once, and sets
-every ready and valid output of the core side low until the reset ends. It starts no memory write. The first rising
-edge of ``clk`` with ``rst_n`` low completes the writes already under way, and after it no memory is written until a
-command does so. After the reset, copy 0 of the fields and of the auxiliaries is the latest (``STATUS`` bits 9:6 are
-zero). A run cut by the reset leaves old and new words mixed, so software clears before it starts again.
+every ready and valid output of the core side low until the reset ends. It starts no memory write. ``rst_n`` passes a
+two-flop synchronizer and the memory enables are registered, so the writes under way still land at the first three
+rising edges of ``clk`` with ``rst_n`` low. From the fourth such edge on, no memory is written until a command does
+so. After the reset, copy 0 of the fields and of the auxiliaries is the latest (``STATUS`` bits 9:6 are zero). A run
+cut by the reset leaves old and new words mixed, so software clears before it starts again.
 
 The clear writes one address a cycle from 0 up, the same address in every memory. A clear cut by a core reset
 therefore leaves words 0 to k - 1 zero in every memory, with the same k in all of them, and every other word as it
