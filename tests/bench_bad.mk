@@ -1,12 +1,23 @@
 # The bench against RTL with a known fault, outside CI. Each patch in tests/cases goes onto a copy of rtl/, and its
-# run must end in BENCH FAIL.
+# run must not pass. It must end in BENCH FAIL, or fail the RTL assertion that the case names.
 BAD_BUILD ?= build/bench_bad
-BAD_CASES := current_ready_late field_write_in_reset unread_write_in_reset
+BAD_CASES := current_ready_late field_write_in_reset unread_write_in_reset fields_buffer_short fields_valid_held \
+	halo_valid_held current_room_late
 
 # the fault, and the run that must see it
 current_ready_late_RUN := +test=workload
 field_write_in_reset_RUN := +test=core_reset
 unread_write_in_reset_RUN := +test=core_reset +write_check
+fields_buffer_short_RUN := +test=port_stalls +seed=1
+fields_valid_held_RUN := +test=workload
+halo_valid_held_RUN := +test=workload
+current_room_late_RUN := +test=workload
+
+# what the log must show, where it is an RTL assertion and not the bench
+fields_buffer_short_SEEN := Assertion failed in .*fields_overflow
+fields_valid_held_SEEN := Assertion failed in .*fields_valid_slot
+halo_valid_held_SEEN := Assertion failed in .*halo_valid_slot
+current_room_late_SEEN := Assertion failed in .*capture_into_full
 
 # checks that only the extra bench holds
 unread_write_in_reset_FILES := tb/yee_tile_write_check.sv
@@ -28,6 +39,6 @@ $(BAD_BUILD)/%.failed: tests/cases/%.patch tb/yee_tile_tb.sv tb/yee_tile_write_c
 		--top-module yee_tile_tb $(BAD_MODELS) $(addprefix $(BAD_BUILD)/$*/,$(BAD_RTL)) tb/yee_tile_tb.sv $($*_FILES) \
 		> $(BAD_BUILD)/$*.build.log 2>&1
 	$(BAD_BUILD)/$*/obj/Vyee_tile_tb $($*_RUN) > $(BAD_BUILD)/$*.log 2>&1 || true
-	@if grep -q '^BENCH FAIL' $(BAD_BUILD)/$*.log && ! grep -q '^BENCH PASS' $(BAD_BUILD)/$*.log; then \
-		grep -m 3 '^BENCH FAIL' $(BAD_BUILD)/$*.log; touch $@; echo "bench-bad $*: failed as it must"; \
+	@if grep -q '$(or $($*_SEEN),^BENCH FAIL)' $(BAD_BUILD)/$*.log && ! grep -q '^BENCH PASS' $(BAD_BUILD)/$*.log; then \
+		grep -m 3 '$(or $($*_SEEN),^BENCH FAIL)' $(BAD_BUILD)/$*.log; touch $@; echo "bench-bad $*: failed as it must"; \
 	else tail -5 $(BAD_BUILD)/$*.log; echo "bench-bad $*: the run did not fail"; exit 1; fi
