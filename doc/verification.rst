@@ -81,6 +81,18 @@ memories kept. The +x neighbour of lane 3 in the last word of a row wraps to the
 and Bz are left out. The check needs the cut between words 1 and 27, and fails otherwise. In the committed bench the
 reset cuts the clear after 17 words.
 
+That check sees only what a later read shows. A write that is overwritten before any read, such as one into a copy
+that is not the latest, leaves nothing at the ports, so an extra bench checks the writes at the macros. It is the same
+bench with ``tb/yee_tile_write_check.sv``, which binds a small checker to the macro modules ``fakeram_256x128`` and
+``fakeregfile_32x46``. Binding by module type finds all 24 macros both in the RTL and in the flattened netlists of the
+mutant runs, where the instance paths differ. Each checker counts the rising edges of ``clk`` with ``rst_n`` low. It
+fails a write from the fourth such edge on, and after the reset until the next write to ``CTRL``. The first three
+edges are allowed because ``rst_n`` passes two synchronizer flops and the write enables are registered behind them.
+With ``+write_check`` the bench also fails unless all 24 checkers have reported in, so a bind that matches nothing
+cannot pass. The extra bench is set up in ``signoff/yee_tile.toml`` and runs ``core_reset`` and ``apb_reset``. The
+design rules of ``signoff`` keep ``bind`` out of the design's own bench, which sees only the ports. The extra bench
+therefore counts for coverage and mutants, but not at a release.
+
 The periphery modules also have unit benches (``tests/unit``), run in Icarus and Verilator: the memory wrappers
 (write, overwrite, read back), the clock gate and synchronizer, the update lane against a reference function on
 random operands, and the APB bridge with the register file through each reset alone, both together, and an access
@@ -89,9 +101,9 @@ in the first cycle after each.
 Results
 -------
 
-Figures are from the RTL of commit 92a8fc2 and the bench of commit 2aea860, through ``signoff run --only
-lock,design,bench,coverage,mutants``, which CI also runs. The new checks have not yet run on a netlist (gatesim),
-which needs a synthesis run.
+Figures are from commit ce6f282 through ``signoff run --only lock,design,bench,coverage,mutants``, which CI also
+runs. The checks added since the last synthesis have not run on a synthesized netlist (gatesim). The write check has
+run on the flattened netlist of the mutant runs only, because gatesim does not run an extra bench.
 
 .. list-table::
    :header-rows: 1
@@ -99,11 +111,13 @@ which needs a synthesis run.
    * - check
      - result
    * - bench
-     - 12 runs pass; 1,056 cycles a step at two lanes (limit 1,112)
+     - 12 runs pass, and the 2 runs of the extra bench; 1,056 cycles a step at two lanes (limit 1,112)
    * - coverage
-     - 99.9% of lines (879 of 880) and 99.3% of branches (433 of 436), with no exclusion
+     - 99.9% of lines (903 of 904) and 99.3% of branches (436 of 439), with no exclusion, the same with or without
+       the extra bench
    * - mutants
-     - 29 of 30 caught over all modules (one more set aside by the tool), 19 of 20 in control logic
+     - 29 of 30 caught over all modules (one more set aside by the tool), 20 of 20 in control logic. The design's
+       own bench alone catches 29 of 30 and 19 of 20
 
 The uncovered points are the sequencer's ``default`` state arm (``yee_sequencer.sv`` line 384), which no legal state
 reaches, and the last arms of the lane's auxiliary differences (``yee_update_lane.sv`` lines 166 and 169), taken
@@ -112,57 +126,72 @@ only for a slab word with neither half step selected, which the sequencer never 
 Surviving mutants
 -----------------
 
-The same draw, on the same RTL, before and after the current-buffer check and the cut clear were added to the bench:
+The draw comes from the text of each expression, so it moved a little with the RTL since commit 92a8fc2. On that
+RTL the current-buffer check and the cut clear took the bench from 27 to 29 of 30. On the current RTL the write check
+of the extra bench catches the last survivor of the control draw:
 
 .. list-table::
    :header-rows: 1
 
-   * - bench
+   * - RTL and bench
      - all modules
      - control logic
-   * - before
+   * - 92a8fc2, before the current-buffer check and the cut clear
      - 27 of 30
      - 19 of 20
-   * - after
+   * - 92a8fc2, with them
      - 29 of 30
      - 19 of 20
+   * - current, the design's own bench
+     - 29 of 30
+     - 19 of 20
+   * - current, with the extra bench
+     - 29 of 30
+     - 20 of 20
 
 .. list-table::
    :header-rows: 1
 
-   * - mutant
+   * - mutant (current draw)
      - what it changes
      - status
-   * - 10: ``!discarding`` inverted in the next count of the current buffer
-     - after a word takes its beat from a full buffer, ``cur_ready`` rises one cycle later than it should
-     - caught by the current-buffer check (the tool names ``router_ahead``), now that the interface fixes when a
-       consumed beat frees its place
    * - 2: lost reset of the write enable of ``u_ram_bz0`` (Bz, copy 0)
-     - that macro is written once more, at the second rising edge of a core reset
+     - that macro is written once more, at the fourth rising edge of ``clk`` with ``rst_n`` low
      - caught by ``core_reset``. A clear cut by the reset zeroes one more word of Bz than of the other memories, and
-       the B of the next step shows it
+       the B of the next step shows it. The write check sees it too
+   * - 99: lost reset of the write enable of ``u_ram_by1`` (By, copy 1), control draw
+     - that macro is written once more, at the fourth rising edge of ``clk`` with ``rst_n`` low
+     - caught by the write check in the extra bench's ``core_reset``. No port can show it. After a core reset copy 0
+       is the latest, and copy 1 of By is read only at the z staging addresses 0 to 31 of the halo-only pass, after
+       its +z face has written all of them, and after the first B half step has written every word. The extra write
+       is overwritten before any read
    * - 24: bit 3 of the held promise's constant inverted in ``promise_if_held``
      - the latency promise reads 8 instead of 0 when nothing is promised
-     - proved to change no output of the sequencer (below). The tool's own proof is undecided within its minute, so
-       the tool still counts it as a survivor
-   * - 97: lost reset of the write enable of ``u_ram_by1`` (By, copy 1), control draw
-     - that macro is written once more, at the second rising edge of a core reset
-     - survives, and no port can show it. After a core reset copy 0 is the latest, and copy 1 of By is read only at
-       the z staging addresses 0 to 31 of the halo-only pass, after its +z face has written all of them, and after
-       the first B half step has written every word. The extra write is overwritten before any read
+     - survives. Proved to change no output of the sequencer (below). The tool's own proof is undecided within its
+       minute, so the tool still counts it as a survivor
    * - 18: an auxiliary read enable stuck at 1 (set aside by the tool)
      - extra reads of an otherwise idle auxiliary macro
      - a write still takes precedence and the extra data is never used
 
-The two lost resets come from the same line of ``yee_memory_control.sv`` and read alike in the tool's list, but they
-hit different macros. The fault of mutant 97 breaks the rule that a core reset writes no memory, as the interface now
-states it, but no test at the ports can see it. A check on the macro pins would need a probe inside the tile, which
-the bench does not have.
+In the earlier draw, the mutant that inverted ``!discarding`` in the next count of the current buffer survived until
+the interface fixed when a consumed beat frees its place. It made ``cur_ready`` rise a cycle late after a word took
+its beat from a full buffer, and the current-buffer check now catches it.
 
-Both bench checks were seen to fail on their fault. ``make bench-bad`` applies each patch in ``tests/cases``
-(``current_ready_late.patch`` is mutant 10, ``field_write_in_reset.patch`` is mutant 2) to a copy of the RTL and
-requires its run to fail. It builds two benches, about a quarter of an hour each, so it stays outside CI. Its first
-lines of each failure:
+The two lost resets come from the same line of ``yee_memory_control.sv`` and read alike in the tool's list, but they
+hit different macros. Simulation of the clean RTL shows where the writes of a core reset end. In ``core_reset`` the
+cut clear writes every field and auxiliary macro at the first, second and third edges with ``rst_n`` low. The resets
+in mid-sweep of ``core_reset`` and ``apb_reset`` write the E halo buffer, some field macros and the plane delays at
+the first or second edge. No macro is written from the fourth edge on in any run of the bench. The interface used to
+say that writes end at the first edge, which the RTL never met. It now gives the three edges that the synchronizer
+and the registered enables take, and the check holds to that. A lost reset on a write enable adds one write at the
+fourth edge.
+
+Every bench check was seen to fail on its fault. ``make bench-bad`` applies each patch in ``tests/cases`` to a copy
+of the RTL and requires its run to fail: ``current_ready_late.patch`` is the ``!discarding`` mutant,
+``field_write_in_reset.patch`` is mutant 2, and ``unread_write_in_reset.patch`` drops the reset of the write enable
+of ``u_ram_bx1`` (Bx, copy 1), whose extra write is never read either. On that last case every check of the design's
+own bench passes, and only the write check fails. It builds one bench for each case, about a quarter of an hour
+each, so it stays outside CI. Its first lines of each failure:
 
 ::
 
@@ -170,7 +199,62 @@ lines of each failure:
    bench-bad current_ready_late: failed as it must
    BENCH FAIL at 8196000: after the cut clear, Bz of word 17 lane 0 is cbb7a304, model ffd437d4
    bench-bad field_write_in_reset: failed as it must
+   BENCH FAIL at 6368000: yee_tile_tb.dut.u_ram_bx1.u_macro.u_write_check: memory written at edge 4 of a core reset or after it with no command since
+   bench-bad unread_write_in_reset: failed as it must
 
+The count of bound checkers was seen to fail on the design's own bench, run with ``+write_check`` but without the
+checker file:
+
+::
+
+   BENCH FAIL at 8949000: memory write check bound to 0 macros, not 24
+
+The mutant runs cannot show the RTL assertions, because the tool mutates the RTL without them. Four assertions had
+never been seen to fail: ``fields_overflow`` and ``fields_valid_slot`` in the fields buffer, ``halo_valid_slot`` in
+the halo output unit and ``capture_into_full`` in the current buffer's queue. Four more cases of ``make bench-bad``
+each break the logic that one of them watches, and require that assertion to fail. Verilator stops the run at the
+first failed assertion.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - fault
+     - run
+     - assertion
+   * - ``fields_buffer_short``
+     - the fields buffer has 8 entries, while the sequencer still hands out credits for 10 and the two output
+       slots
+     - ``port_stalls``
+     - ``fields_overflow``
+   * - ``fields_valid_held``
+     - ``fld_valid`` ignores a transfer and keeps showing the slot that has just left
+     - ``workload``
+     - ``fields_valid_slot``
+   * - ``halo_valid_held``
+     - ``hout_valid`` ignores a transfer in the same way
+     - ``workload``
+     - ``halo_valid_slot``
+   * - ``current_room_late``
+     - ``cur_ready`` leaves out the beat taken in this cycle, so one beat too many is captured
+     - ``workload``
+     - ``capture_into_full``
+
+::
+
+   [1831000] %Error: yee_fields_buffer.sv:221: Assertion failed in yee_tile_tb.dut.u_fields_buffer.fields_overflow: yee_fields_buffer: B half written into a full buffer
+   [1791000] %Error: yee_fields_buffer.sv:223: Assertion failed in yee_tile_tb.dut.u_fields_buffer.fields_valid_slot: yee_fields_buffer: fld_valid out of step with the slot at the port
+   [832000] %Error: yee_halo_out.sv:246: Assertion failed in yee_tile_tb.dut.u_halo_out.halo_valid_slot: yee_halo_out: hout_valid out of step with the slot at the port
+   [791000] %Error: yee_queue.sv:149: Assertion failed in yee_tile_tb.dut.u_current_buffer.u_queue.capture_into_full: yee_queue: capture into an entry that holds a beat
+
+The five new cases were run one by one by target name. ``current_ready_late`` and ``field_write_in_reset`` were not
+run again after the bench gained the hooks of the write check, and their lines above are from their earlier run.
+
+Known weaknesses:
+
+* The write check lives in an extra bench, so at a release, which counts the design's own bench alone, mutant 99
+  counts as a survivor again (19 of 20 in control logic).
+* Gatesim does not run the extra bench, so the write check has not run on the synthesized or the final netlist.
 The mutant in which the face count of ``u_halo_in`` takes a beat of any face as its own used to survive. At the
 ports, the last plane of an E sweep loses a cycle now and then while x beats land, as if the +z face were still being
 staged. That cost only 5 cycles a step, well inside the budget, so no run failed until the pace check above was
