@@ -247,8 +247,9 @@ first failed assertion.
    [832000] %Error: yee_halo_out.sv:246: Assertion failed in yee_tile_tb.dut.u_halo_out.halo_valid_slot: yee_halo_out: hout_valid out of step with the slot at the port
    [791000] %Error: yee_queue.sv:149: Assertion failed in yee_tile_tb.dut.u_current_buffer.u_queue.capture_into_full: yee_queue: capture into an entry that holds a beat
 
-The five new cases were run one by one by target name. ``current_ready_late`` and ``field_write_in_reset`` were not
-run again after the bench gained the hooks of the write check, and their lines above are from their earlier run.
+All seven cases were run by target name on the current RTL and bench. ``current_ready_late.patch`` no longer applied
+once the current buffer gained its port registers, so it now makes the same fault in ``held_next``, which counts a
+beat popped in this cycle only while discarding.
 
 Known weaknesses:
 
