@@ -147,11 +147,10 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 # setup are repaired in our own hook after global routing instead (global_route_post.tcl, run 015).
 export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_DETAIL_ROUTE_TCL = $(YEE_SCRIPTS)/detail_route_pre.tcl
-# Detailed routing ends with its pass 6 (passes count from 0). The cap of three passes (runs 013 to 016) was set
-# while the grid's stack pads blocked the M6 and M4 tracks. With the pads clear (run 016) the markers fell from
-# 71,350 to 18,745 in pass 1, but pass 2 removed only a tenth of the rest; later passes change the router's
-# offsets and costs. Run 018 measures what they gain.
-export DETAILED_ROUTE_END_ITERATION = 6
+# Detailed routing ends with its pass 2 (passes count from 0). With the stack pads off the tracks (run 016) pass 1
+# left 18,745 markers and pass 2 removed only a tenth of them, so further passes may pay. They are left for a run
+# whose setup after global routing is near met; run 018 keeps three passes so that its sign-off fits its time.
+export DETAILED_ROUTE_END_ITERATION = 2
 # Antenna repair after detailed routing calls the router again, with all its passes, up to five times. It is left
 # out while the route is not clean; the antenna check still runs and its report is kept with the run.
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
