@@ -154,6 +154,13 @@ export DETAILED_ROUTE_END_ITERATION = 2
 # Antenna repair after detailed routing calls the router again, with all its passes, up to five times. It is left
 # out while the route is not clean; the antenna check still runs and its report is kept with the run.
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+
+# ECO on the routed database (eco_repair.tcl)
+# Detailed routing of the ECO ends with its pass 1. Pass 0 routes only the nets that lost their wires; from pass 1 on
+# the router works on every marker of the database, the old ones included, at the cost of a full pass each.
+export YEE_ECO_ROUTE_END_ITERATION = 1
+
+# final report
 export PRE_FINAL_REPORT_TCL = $(YEE_SCRIPTS)/final_report_pre.tcl
 # The register files ship without a layout.
 export GDS_ALLOW_EMPTY = fake.*

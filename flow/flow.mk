@@ -6,6 +6,7 @@ FLOW_THREADS ?= 8
 FLOW_CONFIG = $(abspath flow/config.mk)
 FLOW_RESULTS = $(FLOW_BUILD)/results/asap7/yee_tile/base
 FLOW_LOGS = $(FLOW_BUILD)/logs/asap7/yee_tile/base
+FLOW_REPORTS = $(FLOW_BUILD)/reports/asap7/yee_tile/base
 FLOW_STAMPS = $(FLOW_BUILD)/stamps
 FLOW_DESIGN ?= design.json
 
@@ -32,8 +33,9 @@ FLOW_PLACE_VARS = $(FLOW_ROUTE_VARS) GPL_TIMING_DRIVEN PLACE_DENSITY CELL_PAD_IN
 	CELL_PAD_IN_SITES_DETAIL_PLACEMENT PRE_GLOBAL_PLACE_TCL POST_GLOBAL_PLACE_TCL PRE_DETAIL_PLACE_TCL \
 	POST_DETAIL_PLACE_TCL ENABLE_DPO YEE_SCAN_CHAINS
 FLOW_FINAL_VARS = PRE_FINAL_REPORT_TCL GDS_ALLOW_EMPTY
+FLOW_ECO_VARS = YEE_ECO_ROUTE_END_ITERATION $(FLOW_FINAL_VARS)
 FLOW_GRT_VARS = PRE_GLOBAL_ROUTE_TCL POST_GLOBAL_ROUTE_TCL GLOBAL_ROUTE_ARGS SKIP_INCREMENTAL_REPAIR PRE_DETAIL_ROUTE_TCL SKIP_ANTENNA_REPAIR_POST_DRT \
-	DETAILED_ROUTE_END_ITERATION $(FLOW_FINAL_VARS)
+	DETAILED_ROUTE_END_ITERATION $(FLOW_ECO_VARS)
 FLOW_ROUTE_VARS = PRE_CTS_TCL POST_CTS_TCL YEE_GATE_CELL YEE_GATE_SINKS YEE_GATE_SPAN YEE_CLOCK_BUFFER YEE_LEAF_BUFFER \
 	YEE_MEMORY_BUFFER YEE_TAP_SPAN YEE_TRUNK_REACH YEE_TAP_LEAVES SKIP_CTS_REPAIR_TIMING CTS_ARGS HOLD_SLACK_MARGIN \
 	SETUP_SLACK_MARGIN \
@@ -51,7 +53,7 @@ define flow_key
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "flow: inputs of $(notdir $(basename $@)) changed"; fi
 endef
 
-.PHONY: flow-synth flow-floorplan flow-place flow-cts flow-grt flow-route flow-final flow-checks flow-report flow-picture flow-routed-picture check-floorplan check-floorplan-bad \
+.PHONY: flow-synth flow-floorplan flow-place flow-cts flow-grt flow-route flow-eco flow-final flow-checks flow-report flow-picture flow-routed-picture check-floorplan check-floorplan-bad \
 	ci-flow flow-clean FORCE
 
 $(FLOW_STAMPS)/yosys.key: FORCE
@@ -108,7 +110,7 @@ $(FLOW_STAMPS)/cts.done: $(FLOW_STAMPS)/cts.key
 $(FLOW_STAMPS)/grt.key: FORCE | $(FLOW_STAMPS)/cts.done
 	$(call flow_key,$(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/4_cts.sdc flow/scripts/padding.tcl \
 		flow/scripts/global_route_pre.tcl flow/scripts/global_route_post.tcl,PRE_DETAIL_ROUTE_TCL DETAILED_ROUTE_END_ITERATION SKIP_ANTENNA_REPAIR_POST_DRT \
-		$(FLOW_FINAL_VARS))
+		$(FLOW_ECO_VARS))
 
 $(FLOW_STAMPS)/grt.done: $(FLOW_STAMPS)/grt.key
 	$(FLOW_ORFS) do-5_1_grt
@@ -116,17 +118,46 @@ $(FLOW_STAMPS)/grt.done: $(FLOW_STAMPS)/grt.key
 
 $(FLOW_STAMPS)/route.key: FORCE | $(FLOW_STAMPS)/grt.done
 	$(call flow_key,$(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/5_1_grt.sdc flow/scripts/detail_route_pre.tcl,\
-		$(FLOW_FINAL_VARS))
+		$(FLOW_ECO_VARS))
 
 $(FLOW_STAMPS)/route.done: $(FLOW_STAMPS)/route.key
 	$(FLOW_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
-$(FLOW_STAMPS)/final.key: FORCE | $(FLOW_STAMPS)/route.done
-	$(call flow_key,$(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc flow/scripts/final_report_pre.tcl,)
+# ECO on the routed database. Its key holds the database before the ECO, never the one it writes, so a second make
+# leaves it alone. Each mode is timed in a session of its own, before and after, and the figures go to 5_4_eco.rpt.
+$(FLOW_STAMPS)/eco.key: FORCE | $(FLOW_STAMPS)/route.done
+	$(call flow_key,$(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc flow/constraints/yee_tile_func.sdc \
+		flow/constraints/yee_tile_shift.sdc flow/scripts/padding.tcl flow/scripts/global_route_pre.tcl \
+		flow/scripts/eco_timing.tcl flow/scripts/eco_repair.tcl,$(FLOW_FINAL_VARS))
 
+FLOW_ECO_TIMING = $(FLOW_ORFS) run RUN_SCRIPT=$(abspath flow/scripts/eco_timing.tcl)
+
+$(FLOW_STAMPS)/eco.done: $(FLOW_STAMPS)/eco.key
+	rm -f $(FLOW_REPORTS)/5_4_eco.rpt $(FLOW_RESULTS)/5_4_eco.odb
+	$(FLOW_ECO_TIMING) ECO_ODB=5_route.odb ECO_SPEF=5_4_eco_before.spef ECO_EXTRACT=1 ECO_MODE=func \
+		RUN_LOG_NAME_STEM=5_4_eco_before_func
+	$(FLOW_ECO_TIMING) ECO_ODB=5_route.odb ECO_SPEF=5_4_eco_before.spef ECO_EXTRACT=0 ECO_MODE=shift \
+		RUN_LOG_NAME_STEM=5_4_eco_before_shift
+	$(FLOW_ORFS) run RUN_SCRIPT=$(abspath flow/scripts/eco_repair.tcl) RUN_LOG_NAME_STEM=5_4_eco
+	cp $(FLOW_RESULTS)/5_route.sdc $(FLOW_RESULTS)/5_4_eco.sdc
+	$(FLOW_ECO_TIMING) ECO_ODB=5_4_eco.odb ECO_SPEF=5_4_eco.spef ECO_EXTRACT=0 ECO_MODE=func \
+		RUN_LOG_NAME_STEM=5_4_eco_after_func
+	$(FLOW_ECO_TIMING) ECO_ODB=5_4_eco.odb ECO_SPEF=5_4_eco.spef ECO_EXTRACT=0 ECO_MODE=shift \
+		RUN_LOG_NAME_STEM=5_4_eco_after_shift
+	cat $(FLOW_REPORTS)/5_4_eco.rpt
+	touch $@
+
+$(FLOW_STAMPS)/final.key: FORCE | $(FLOW_STAMPS)/eco.done
+	$(call flow_key,$(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_4_eco.sdc flow/scripts/final_report_pre.tcl,)
+
+# The final stage starts from the ECO's database. Without metal fill (USE_FILL off) the fill step only copies
+# 5_route.odb, so the copies below take its place.
 $(FLOW_STAMPS)/final.done: $(FLOW_STAMPS)/final.key
-	$(FLOW_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	cp $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/6_1_fill.odb
+	cp $(FLOW_RESULTS)/5_4_eco.sdc $(FLOW_RESULTS)/6_1_fill.sdc
+	cp $(FLOW_RESULTS)/5_4_eco.sdc $(FLOW_RESULTS)/6_final.sdc
+	$(FLOW_ORFS) do-6_report do-gds
 	touch $@
 
 flow-synth: $(FLOW_STAMPS)/synth.done
@@ -135,6 +166,7 @@ flow-place: $(FLOW_STAMPS)/place.done
 flow-cts: $(FLOW_STAMPS)/cts.done
 flow-grt: $(FLOW_STAMPS)/grt.done
 flow-route: $(FLOW_STAMPS)/route.done
+flow-eco: $(FLOW_STAMPS)/eco.done
 flow-final: $(FLOW_STAMPS)/final.done
 
 # The targets below read the placed database as it stands, so that a report never starts the flow again.
