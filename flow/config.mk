@@ -156,9 +156,10 @@ export DETAILED_ROUTE_END_ITERATION = 2
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # ECO on the routed database (eco_repair.tcl)
-# Detailed routing of the ECO ends with its pass 1. Pass 0 routes only the nets that lost their wires; from pass 1 on
-# the router works on every marker of the database, the old ones included, at the cost of a full pass each.
-export YEE_ECO_ROUTE_END_ITERATION = 1
+# Detailed routing of the ECO ends with its pass 2. On a routed database passes 0 to 2 route only the nets without
+# wires, which are the ones the ECO changed. From pass 3 on the router also rips up the old nets at every marker of
+# the database, which is the work of the routing stage itself.
+export YEE_ECO_ROUTE_END_ITERATION = 2
 
 # final report
 export PRE_FINAL_REPORT_TCL = $(YEE_SCRIPTS)/final_report_pre.tcl
