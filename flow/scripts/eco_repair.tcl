@@ -156,8 +156,10 @@ note "repair             $added cells added, $resized resized"
 # beside the pins it was sized for and the other wires stay valid. Where a cell finds no site within that bound the
 # placer stops. We then lift the bound, and as a last resort free the other cells too.
 set limit {10 5}
+set staged {}
 set locked {}
 foreach inst [$block getInsts] {
+    dict set staged [$inst getName] [$inst getLocation]
     if {![dict exists $changed [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
@@ -178,27 +180,29 @@ foreach inst $locked {
 }
 check_placement -verbose
 
+# Every cell that went beyond the bound is listed, the new ones measured from where repair put them.
 set micron [$block getDbUnitsPerMicron]
+set far {}
 set moved {}
-set far 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $changed $name]} {
-        dict set moved $name 1
-    }
-    if {![dict exists $places $name]} {
-        continue
-    }
-    lassign [dict get $places $name] x0 y0
+    lassign [dict get $staged $name] x0 y0
     lassign [$inst getLocation] x1 y1
-    if {$x1 != $x0 || $y1 != $y0} {
-        dict set moved $name 1
+    set dx [expr {abs($x1 - $x0) / double($micron)}]
+    set dy [expr {abs($y1 - $y0) / double($micron)}]
+    if {$dx > [lindex $limit 0] || $dy > [lindex $limit 1]} {
+        lappend far [list $name [[$inst getMaster] getName] $dx $dy]
     }
-    if {abs($x1 - $x0) > [lindex $limit 0] * $micron || abs($y1 - $y0) > [lindex $limit 1] * $micron} {
-        incr far
+    if {[dict exists $changed $name] || [$inst getLocation] ne [dict get $places $name]} {
+        dict set moved $name 1
     }
 }
-note "legalization       [dict size $moved] cells placed or moved, $far of them beyond $limit um"
+set output [open $::env(REPORTS_DIR)/5_4_eco_moved.rpt w]
+foreach cell [lsort -real -decreasing -index 2 $far] {
+    puts $output [format "%-60s %-24s %8.2f %8.2f" {*}$cell]
+}
+close $output
+note "legalization       [dict size $moved] cells placed or moved, [llength $far] of them beyond $limit um"
 
 # nets to route again
 # A net is routed again when its pins changed (buffers, pin swaps, clones) or when a cell on it was added, resized or
@@ -218,15 +222,18 @@ dict for {name pins} [net_pins $block] {
 }
 set unrouted [unroute $block [dict keys $dirty]]
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-set wired 0
-set nets 0
+set open 0
+set unguided 0
 foreach net [$block getNets] {
-    if {![$net isSpecial]} {
-        incr nets
-        incr wired [expr {[$net getWire] ne "NULL"}]
+    if {[$net isSpecial] || [$net getWire] ne "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+        continue
+    }
+    incr open
+    if {![llength [$net getGuides]]} {
+        incr unguided
     }
 }
-note "routing            [dict size $dirty] nets changed ($unrouted had wires), [expr {$nets - $wired}] nets to route"
+note "routing            [dict size $dirty] nets changed ($unrouted had wires), $open to route, $unguided without guides"
 
 # detailed routing
 # The router can stop with DRT-1231 (a pin without an access point) on a net that the repair did not touch, next to a
