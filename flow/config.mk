@@ -154,6 +154,14 @@ export DETAILED_ROUTE_END_ITERATION = 2
 # Antenna repair after detailed routing calls the router again, with all its passes, up to five times. It is left
 # out while the route is not clean; the antenna check still runs and its report is kept with the run.
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+
+# ECO on the routed database (eco_repair.tcl)
+# Detailed routing of the ECO ends with its pass 2. On a routed database passes 0 to 2 route only the nets without
+# wires, which are the ones the ECO changed. From pass 3 on the router also rips up the old nets at every marker of
+# the database, which is the work of the routing stage itself.
+export YEE_ECO_ROUTE_END_ITERATION = 2
+
+# final report
 export PRE_FINAL_REPORT_TCL = $(YEE_SCRIPTS)/final_report_pre.tcl
 # The register files ship without a layout.
 export GDS_ALLOW_EMPTY = fake.*
