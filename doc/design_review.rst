@@ -211,7 +211,7 @@ Physical design
      - serious
      - Four more M9 strap pairs cross each register file, and each supply net reaches all eleven of its pins by
        its own stacks, 55 a net, jogged on M5 to keep the M6 track free (commit 8325dc9).
-     - sign-off drop check on run 018 (listed in the open items while it misses)
+     - sign-off drop check on run 018: 2.5% on VSS and 1.9% on VDD (limit 3%)
    * - 25
      - Synthesis widened register arrays whose words are written together and named the flip-flops after the wide
        word, and its state-machine pass recoded the write-data selects of the field memories, so the sign-off
@@ -227,8 +227,8 @@ Physical design
      - The flow builds its own H-tree from the floorplan (``flow/scripts/clock_trunk.tcl``): levels and buffer sites
        by position, taps of at most 12 leaves within 20 um, the gate copies and the memories as leaves, and the
        builder only below the taps (commit fdd3e54).
-     - the own clock check per corner (on run 014's placement the tree's estimate read 94.8 ps skew and 429 ps
-       insertion at SS, with 7,806 hold buffers; still over the limits)
+     - the own clock check per corner, extracted (run 018: skew 136.4 ps and insertion 531.0 ps at SS, against
+       203.2 ps and 534.1 ps in run 014; still over the limits)
    * - 27
      - The outline followed the netlist, so that a change after the freeze moved every macro and pin (the port
        registers grew the die in run 017's first floorplan).
@@ -236,3 +236,11 @@ Physical design
      - The outline is fixed at 555.12 x 138.78 um (``YEE_DIE_SIZE``), and the utilization check compares the
        frozen outline with the limit instead (commit 351e228).
      - the utilization check and its second bad case in CI
+   * - 28
+     - The core reset leaves one synchronizer and must reach every register and the enables of the gate copies
+       along the whole core within one cycle. With the global router's parasitics the path to the fields buffer's
+       select-gate enables took 1.08 ns through 12 wire buffers (run 018, -368 ps before repair).
+     - serious
+     - None yet. The repair after global routing mended it in run 018. A register stage per unit, fed from the
+       synchronizer and placed by its loads, would remove it if it returns.
+     - sign-off timing at SS (listed in the open items while it misses)
