@@ -6,8 +6,8 @@ Integration notes
 see the same clock and the same port timing. The ports, beats and registers are specified in the interface
 description. This page gives what the chip must do around them.
 
-The figures below come from run 014, the best routed database so far, and its hand-off views. That run is not
-signed off (see the README). Where a figure will move with the next database, the text says which view to take it
+The figures below come from run 018, the latest routed database, and its hand-off views, unless a section names
+run 014. Neither run is signed off (see the README). Where a figure will move with the next database, the text says which view to take it
 from.
 
 Hand-off views
@@ -127,7 +127,8 @@ the six register files carries four more pairs of the same straps, 1.024 um apar
 supply pins (about 15.5 um), which are supply pins as well and must be joined like the others. The
 abstract blocks M8 and M9 whole apart from these pins, so the chip's grid joins the tile on its M9 straps, by
 continuing them or by bumps on them. The block's own static drop must fit within its share of the 3% budget. In
-run 014 it reads 9.95% on ``VSS`` and 8.30% on ``VDD`` at the register files, so the share is not met yet.
+run 018 it reads 2.5% on ``VSS`` and 1.9% on ``VDD`` (run 014: 9.95% and 8.30% before the register files got their
+extra straps and stacks), so the chip's grid has about half a percent left for its own drop to the tile.
 
 Reserved tracks
 ---------------
@@ -180,7 +181,7 @@ Clocks
 port delay of the tile (360 ps to the particle engine, 450 ps to the router, 2.0 ns on APB) counts from the tile's
 own mean register arrival of that clock, not from its pin.
 
-The views of run 014 give these figures, nominal and extracted, counted from the pins. The earliest and latest
+The views of run 018 give these figures, nominal and extracted, counted from the pins. The earliest and latest
 register arrivals are the setup view's ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs (rising edge),
 which the chip's tree builder reads. The mean register arrival is the reference of every port delay, from the port
 timing that ``make views`` writes beside the model check (``work/yee_tile_<corner>_ports.txt``).
@@ -194,24 +195,24 @@ timing that ``make views`` writes beside the model check (``work/yee_tile_<corne
      - ``clk`` mean (ps)
      - ``pclk`` mean (ps)
    * - SS
-     - 282.3
-     - 498.0
-     - 358.2
-     - 42.9
+     - 370.8
+     - 518.9
+     - 437.3
+     - 43.3
    * - TT
-     - 238.9
-     - 435.3
-     - 303.7
-     - 34.1
+     - 316.7
+     - 447.5
+     - 373.6
+     - 34.5
    * - FF
-     - 216.9
-     - 406.1
-     - 276.3
-     - 29.6
+     - 289.3
+     - 412.5
+     - 341.5
+     - 30.0
 
-The specification allows 80 ps of skew and 350 ps of insertion, so that one chip tree serves 64 equal tiles. Run 014
+The specification allows 80 ps of skew and 350 ps of insertion, so that one chip tree serves 64 equal tiles. Run 018
 misses both: the own clock check (``make check-clocks``), which counts from a BUFx2 driving the pin as the
-constraints assume, reads 203.2 ps of skew and 534.1 ps of insertion at SS. Every tile has the same insertion and
+constraints assume, reads 136.4 ps of skew and 531.0 ps of insertion at SS (run 014: 203.2 ps and 534.1 ps). Every tile has the same insertion and
 each halo link joins two tiles, so the chip's tree must reach the 64 ``clk`` pins at one time within its own skew
 budget. It must clock the particle engine's and the router's port registers the mean arrival above after the tile's
 pin (358 ps at SS, 276 ps at FF), and the APB master's registers likewise for ``pclk``.
@@ -265,8 +266,9 @@ optimistic at SS, because ``write_timing_model`` takes each output's latest arri
 constraints and parasitics (nominal, without uncertainty), and the view inside an empty top with the same port
 times, with propagated clocks, and compares the setup and hold slack at every port. A view may be at most 5 ps
 optimistic and at most 20 ps pessimistic at any port, and a port that one side times and the other does not fails.
-The setup view is not judged on output hold, nor the hold view on output setup. Results on run 014 (model minus
-block, in ps, so that a negative figure is pessimistic):
+The setup view is not judged on output hold, nor the hold view on output setup. Results on run 018 (model minus
+block, in ps, so that a negative figure is pessimistic). The hold view at FF comes within 0.02 ps of the 20 ps
+bound at ``hout_data[78]``:
 
 .. list-table::
    :header-rows: 1
@@ -279,18 +281,18 @@ block, in ps, so that a negative figure is pessimistic):
    * - SS
      - 0.0
      - 0.0
-     - -16.0 to -9.7
-     - -13.8 to -0.2
+     - -16.3 to -2.9
+     - -18.9 to -0.2
    * - TT
      - 0.0
      - 0.0
-     - -10.1 to -8.3
-     - -15.1 to -0.2
+     - -10.3 to -2.1
+     - -19.4 to -0.2
    * - FF
      - 0.0
      - 0.0
-     - -7.4 to -5.2
-     - -16.0 to -0.2
+     - -7.2 to -1.6
+     - -20.0 to -0.2
 
 Some arcs must not be used as they stand:
 
@@ -416,7 +418,8 @@ chains 0 to 14 hold 1,610 to 1,612 flops and chain 15 holds 71. Chains 4, 9, 13 
 Known risks
 -----------
 
-The specification names three risks. Each is shown here with its figure from run 014.
+The specification names three risks. Each is shown here with its figure from run 014, with run 018's where it
+was read.
 
 **Streams across the memory row.** The 768-bit and 384-bit streams must reach lanes fed by memories spread along the
 narrow outline, across the row where M6 and M7 lose a quarter of their tracks and carry the clock trunk. The floorplan
@@ -426,7 +429,8 @@ band and the lanes, the curl differences between pairs up to three apart (east a
 trunk. In run 014 global routing used 33.6% of M6 after 514 of its 2,056 tracks were reserved, and the clock above
 the leaf level had 4,863 um of M6 and 3,926 um of M7. Detailed routing still left 4,936 markers on M6, 95% of them
 within 0.3 um of an M9 strap, where the supply via stacks cut the tracks, and rule (a) fails with 157 trunk shapes
-closer than double spacing. So on M6 the via stacks and the trunk's spacing bind, not the count of free tracks.
+closer than double spacing. So on M6 the via stacks and the trunk's spacing bind, not the count of free tracks. In
+run 018, with the stack pads clear of the tracks, M6 had 493 markers and rule (a) 115 trunk shapes too close.
 
 **Padding in the lanes.** Every cell with five or more signal pins gets one free site on each side (rule (b)), and
 these are mostly the lanes' scan flops and wide AOI and OAI cells. The rule report of run 014 counts 33,991 such
@@ -439,6 +443,7 @@ starting utilization suggests.
 caps the depth of the curl adders and the PML shift-add chain. The pipeline puts a value on the link 7 cycles after
 its read (two stages of lane arithmetic, R + 3 and R + 4), and the third beat of a corner word leaves 2 cycles
 later, so 3 cycles remain. The bench's assertion of the bound holds in all 12 runs (RTL of commit 8cc90f1). The
-routed timing is where the bound bites: run 014 misses setup by 448 ps at SS on the path from the stencil's operand
+routed timing is where the bound bites: run 018 misses setup by 233 ps at SS on a lane's damping register, and
+run 014 missed by 448 ps at SS on the path from the stencil's operand
 register through the curl differences to a lane's half-step register. Each stage added to the lanes to close that
 takes one of the 3 spare cycles.
