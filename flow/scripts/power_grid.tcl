@@ -22,7 +22,11 @@ add_pdn_connect -grid core -layers {M1 M2}
 # Each stack's M4 pad sits on the M4 track nearest its rail and blocks only that track. Centred on the rail, it cut
 # the tracks on both sides, where half of run 014's M4 markers lay. The M6 pads are narrowed after pdngen
 # (power_grid_post.tcl).
-add_pdn_connect -grid core -layers {M2 M9} -ongrid {M4}
+# pdngen's default arrays put two V6 cuts 34 nm apart in each stack, where the deck asks 45 nm (4,937 findings of
+# V6.S.1-2-3 on run 021's GDS). At a cut pitch of 0.114 um, as on the M8/M9 mesh, every stack level down from V8 has
+# one cut, since two no longer fit across the 0.12 um strap, and V8 keeps one cut as well (a pitch of 0.078 gave it
+# two cuts 38 nm apart against 57). The stack then has about 14% more resistance; the rails dominate the drop.
+add_pdn_connect -grid core -layers {M2 M9} -ongrid {M4} -cut_pitch 0.114
 
 # M8 straps join the M9 straps into a mesh
 # They form a grid of their own. In the rails' grid pdngen would take M8 as the layer that the rails must reach
@@ -34,10 +38,10 @@ add_pdn_connect -grid mesh -layers {M8 M9} -cut_pitch 0.114
 # memories: stacks from the M9 straps above down to their M4 pins
 define_pdn_grid -name rams -voltage_domains CORE -macro -cells fakeram_256x128 -halo {1.08 1.08 1.08 1.08} \
     -grid_over_boundary
-add_pdn_connect -grid rams -layers {M4 M9}
+add_pdn_connect -grid rams -layers {M4 M9} -cut_pitch 0.114
 
 # register files: stacks from the VSS and VDD straps that cross the middle of each (macro_place.tcl), and more
 # straps and stacks after pdngen (power_grid_post.tcl)
 define_pdn_grid -name regfiles -voltage_domains CORE -macro -cells fakeregfile_32x46 -halo {1.08 1.08 1.08 1.08} \
     -grid_over_boundary
-add_pdn_connect -grid regfiles -layers {M4 M9}
+add_pdn_connect -grid regfiles -layers {M4 M9} -cut_pitch 0.114
