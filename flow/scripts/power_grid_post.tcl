@@ -229,4 +229,88 @@ foreach inst [$block getInsts] {
 }
 utl::report "yee_tile: $stacks stacks added on $files register files, $skipped pin crossings left without one"
 
+# Stacks through the M8 mesh
+# pdngen builds every rail's stack up to M9 whether or not an M8 strap of the mesh crosses the rail there. Under a
+# strap of the other net the stack's M8 pad lies inside that strap, a short between VDD and VSS (run 021's LVS
+# listed VDD to VSS among its shorts). Under a strap of its own net the stack's V8 cut overlaps a cut of the mesh's
+# array (V8.W.1 and V8.S.1-2 on run 021's GDS). So a stack whose M8 pad lies within M8 spacing of a strap loses its
+# V8 via. Unless the pad lies wholly inside a strap of its own net, which then carries it to M9, it also loses its
+# M8 pad and V7 via and ends on M7, still tied to its rail.
+set m8_spacing [$m8 getSpacing]
+set straps {}
+foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach sbox [$swire getWires] {
+            if {![$sbox isVia] && [$sbox getTechLayer] eq $m8 && [$sbox getDX] > 2 * $dbu} {
+                lappend straps [list $net_name [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+            }
+        }
+    }
+}
+set cut_v8 0
+set cut_v7 0
+foreach net_name {VDD VSS} {
+    # the M8 level of each stack: V7 and V8 vias of one cut, and the M8 pad, by the stack's centre
+    set levels {}
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach sbox [$swire getWires] {
+            if {[$sbox isVia]} {
+                set via [$sbox getBlockVia]
+                if {$via eq "NULL" || ![regexp {^via([78])_[89]_} [$via getName] -> lower]} {
+                    continue
+                }
+                set params [$via getViaParams]
+                if {[$params getNumCutRows] * [$params getNumCutCols] != 1} {
+                    continue
+                }
+                lassign [$sbox getViaXY] x y
+                dict lappend levels "$x $y" [list V$lower $sbox]
+            } elseif {[$sbox getTechLayer] eq $m8 && [$sbox getDX] < $dbu} {
+                set x [expr {([$sbox xMin] + [$sbox xMax]) / 2}]
+                set y [expr {([$sbox yMin] + [$sbox yMax]) / 2}]
+                dict lappend levels "$x $y" [list pad $sbox [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+            }
+        }
+    }
+    dict for {centre shapes} $levels {
+        set pad ""
+        foreach shape $shapes {
+            if {[lindex $shape 0] eq "pad"} {
+                set pad [lrange $shape 2 5]
+            }
+        }
+        if {$pad eq ""} {
+            continue
+        }
+        lassign $pad px0 py0 px1 py1
+        set near 0
+        set carried 0
+        foreach strap $straps {
+            lassign $strap strap_net sx0 sy0 sx1 sy1
+            if {$sx0 - $m8_spacing < $px1 && $sx1 + $m8_spacing > $px0 && \
+                    $sy0 - $m8_spacing < $py1 && $sy1 + $m8_spacing > $py0} {
+                set near 1
+                if {$strap_net eq $net_name && $sx0 <= $px0 && $sx1 >= $px1 && $sy0 <= $py0 && $sy1 >= $py1} {
+                    set carried 1
+                }
+            }
+        }
+        if {!$near} {
+            continue
+        }
+        foreach shape $shapes {
+            set kind [lindex $shape 0]
+            if {$kind eq "V8" || !$carried} {
+                odb::dbSBox_destroy [lindex $shape 1]
+                if {$kind eq "V8"} {
+                    incr cut_v8
+                } elseif {$kind eq "V7"} {
+                    incr cut_v7
+                }
+            }
+        }
+    }
+}
+utl::report "yee_tile: stacks under the M8 mesh: $cut_v8 V8 vias removed, $cut_v7 of them down to M7"
+
 source $::env(YEE_ROOT)/flow/scripts/clock_rules.tcl
