@@ -244,3 +244,31 @@ Physical design
      - None yet. The repair after global routing mended it in run 018. A register stage per unit, fed from the
        synchronizer and placed by its loads, would remove it if it returns.
      - sign-off timing at SS (listed in the open items while it misses)
+   * - 29
+     - The grid's stacks from the rails to the M9 straps pass through the M8 mesh. Under an M8 strap of the other
+       net a stack's M8 pad lies inside that strap and shorts VDD to VSS; under a strap of its own net its V8 cut
+       overlaps a cut of the mesh's via array. The grid checks, which look at connection only, passed, and run
+       021's LVS listed VDD to VSS among its shorts.
+     - serious
+     - A stack whose M8 pad comes within M8 spacing of a strap loses its V8 via, and its M8 pad and V7 via unless a
+       strap of its own net carries it (``power_grid_post.tcl``, commit b096d22; on run 021's floorplan 1,558 V8
+       vias removed and 1,066 stacks ending on M7).
+     - sign-off lvs and drc of run 023 (not finished yet)
+   * - 30
+     - pdngen's default arrays put two V6 cuts 34 nm apart in each stack, where the kit asks 45 nm (run 021: 4,937
+       findings of V6.S.1-2-3).
+     - minor
+     - The grid's connections use a cut pitch of 0.114 um, which leaves one cut a level from V4 to V8 in each stack
+       (commit b5f1174).
+     - sign-off drc of run 023 (not finished yet)
+   * - 31
+     - Rule (a) asks double spacing (64 nm) on the clock trunk's M6 wires. Each row has four M6 tracks: the rail's,
+       where the grid's stack pads sit at every strap column, two beside it that pass those pads 36 nm away, and the
+       middle one, which rule (c) reserves. So no M6 track lets a double-spaced trunk wire pass a stack column, and
+       the router drops the trunk to M4 and M5 under the columns: on run 021's routed database 603 of the 894
+       trunk segments on M2 to M5 away from the pins lie within 0.2 um of a strap column, where about 6% would
+       by chance.
+     - serious
+     - None yet. Candidates: route the trunk's horizontal spans on the rail track and leave out that rail's stacks
+       where the spans cross a column (about one stack in twenty), or give the rows that carry the trunk no stacks.
+     - the own rule report on the routed database (fails; listed in the open items)
