@@ -235,7 +235,11 @@ utl::report "yee_tile: $stacks stacks added on $files register files, $skipped p
 # listed VDD to VSS among its shorts). Under a strap of its own net the stack's V8 cut overlaps a cut of the mesh's
 # array (V8.W.1 and V8.S.1-2 on run 021's GDS). So a stack whose M8 pad lies within M8 spacing of a strap loses its
 # V8 via. Unless the pad lies wholly inside a strap of its own net, which then carries it to M9, it also loses its
-# M8 pad and V7 via and ends on M7, still tied to its rail.
+# M8 pad and V7 via and ends on M7, still tied to its rail. A strap is 0.48 um tall, wider than a row, so it lies
+# over every stack of one or two rails along the whole core: such a rail would lose every stack and float (the flow's
+# grid check found 1,867 unconnected VDD shapes). So each stack that ends on M7 gets an M7 wire along its column to
+# the nearest stack of its net in that column that still reaches M9, 0.54 or 1.08 um away. The column is an M7 track
+# that the net's own stack pads already cut every 0.54 um.
 set m8_spacing [$m8 getSpacing]
 set straps {}
 foreach net_name {VDD VSS} {
@@ -249,6 +253,11 @@ foreach net_name {VDD VSS} {
 }
 set cut_v8 0
 set cut_v7 0
+set m7 [$tech findLayer M7]
+set m7_half [expr {[$m7 getWidth] / 2}]
+set bridges 0
+set unbridged 0
+set longest 0
 foreach net_name {VDD VSS} {
     # the M8 level of each stack: V7 and V8 vias of one cut, and the M8 pad, by the stack's centre
     set levels {}
@@ -272,6 +281,8 @@ foreach net_name {VDD VSS} {
             }
         }
     }
+    set whole {}
+    set cut {}
     dict for {centre shapes} $levels {
         set pad ""
         foreach shape $shapes {
@@ -295,8 +306,15 @@ foreach net_name {VDD VSS} {
                 }
             }
         }
+        lassign $centre cx cy
         if {!$near} {
+            dict lappend whole $cx $cy
             continue
+        }
+        if {!$carried} {
+            lappend cut $cx $cy
+        } else {
+            dict lappend whole $cx $cy
         }
         foreach shape $shapes {
             set kind [lindex $shape 0]
@@ -310,7 +328,32 @@ foreach net_name {VDD VSS} {
             }
         }
     }
+    # M7 bridges from each stack cut at M7 to the nearest whole stack in its column
+    set swire [lindex [[$block findNet $net_name] getSWires] 0]
+    set reach [expr {round(2.2 * $dbu)}]
+    foreach {cx cy} $cut {
+        set best ""
+        if {[dict exists $whole $cx]} {
+            foreach wy [dict get $whole $cx] {
+                if {abs($wy - $cy) <= $reach && ($best eq "" || abs($wy - $cy) < abs($best - $cy))} {
+                    set best $wy
+                }
+            }
+        }
+        if {$best eq ""} {
+            incr unbridged
+            continue
+        }
+        odb::dbSBox_create $swire $m7 [expr {$cx - $m7_half}] [expr {min($cy, $best) - $m7_half}] \
+            [expr {$cx + $m7_half}] [expr {max($cy, $best) + $m7_half}] STRIPE
+        incr bridges
+        set longest [expr {max($longest, abs($best - $cy))}]
+    }
 }
-utl::report "yee_tile: stacks under the M8 mesh: $cut_v8 V8 vias removed, $cut_v7 of them down to M7"
+utl::report "yee_tile: stacks under the M8 mesh: $cut_v8 V8 vias removed, $cut_v7 of them down to M7, $bridges\
+    bridged on M7 (longest [format %.2f [expr {double($longest) / $dbu}]] um)"
+if {$unbridged} {
+    utl::error FLW 951 "$unbridged stacks end on M7 with no stack of their net reaching M9 within 2.2 um in the column"
+}
 
 source $::env(YEE_ROOT)/flow/scripts/clock_rules.tcl
