@@ -252,8 +252,12 @@ Physical design
      - serious
      - A stack whose M8 pad comes within M8 spacing of a strap loses its V8 via, and its M8 pad and V7 via unless a
        strap of its own net carries it (``power_grid_post.tcl``, commit b096d22; on run 021's floorplan 1,558 V8
-       vias removed and 1,066 stacks ending on M7).
-     - sign-off lvs and drc of run 023 (not finished yet)
+       vias removed and 1,066 stacks ending on M7). A strap (0.48 um) is taller than a row, so it lies over every
+       stack of one or two rails along the whole core, and those rails then floated: the flow's grid check in CI
+       found 1,866 unconnected VDD and 138 VSS shapes on the placed database. Each stack that ends on M7 now gets
+       an M7 wire along its column to the nearest stack of its net that reaches M9 (commit d58e242: 1,066 bridges,
+       the longest 0.54 um).
+     - the flow's grid check in CI; sign-off lvs, drc and ir of run 023 (not finished yet)
    * - 30
      - pdngen's default arrays put two V6 cuts 34 nm apart in each stack, where the kit asks 45 nm (run 021: 4,937
        findings of V6.S.1-2-3).
