@@ -273,6 +273,9 @@ Physical design
        trunk segments on M2 to M5 away from the pins lie within 0.2 um of a strap column, where about 6% would
        by chance.
      - serious
-     - None yet. Candidates: route the trunk's horizontal spans on the rail track and leave out that rail's stacks
-       where the spans cross a column (about one stack in twenty), or give the rows that carry the trunk no stacks.
-     - the own rule report on the routed database (fails; listed in the open items)
+     - None yet. Run 024 routed the clock nets alone on run 023's clock-tree database: with the grid as built the
+       rule report counts 712 stray segments, and with the 1,829 stacks whose pads conflict with a free track in
+       the trunk's M6 guides removed, 51. Removed that way, the stacks of some rail segments between the macros
+       all go, so a fix must keep the last stacks of every rail segment, hold the trunk's horizontal spans to the
+       tracks it clears, and show the drop at sign-off.
+     - the own rule report on the routed database (fails; listed in the open items); run 024 for the cause
