@@ -2,6 +2,8 @@
 # removing grid stacks. A 32 nm trunk wire keeps 64 nm from a 32 nm pad only 96 nm or more from the pad's centre.
 # PASSAGES 1: the free track of each box that conflicts with the fewest pads, and those pads' stacks go.
 # PASSAGES 2: every stack whose pad conflicts with any free track in the box goes.
+# PASSAGES 3: as 2, but along each rail segment (a stretch of M2 rail between macros or the core's edges) no two
+# neighbouring stacks go and at least two stay.
 # A stack goes above M2: its vias from V2 up and its small patches on M3 to M8; the rail stays.
 # Uses the caller's block, tech, dbu and trunk_nets.
 set m6 [$tech findLayer M6]
@@ -56,7 +58,7 @@ foreach name $trunk_nets {
             }
             if {[llength $c] < $best_n} { set best_n [llength $c]; set best $c }
         }
-        if {$::env(PASSAGES) == 2} {
+        if {$::env(PASSAGES) >= 2} {
             set best {}
             foreach p $near {
                 foreach t $tracks {
@@ -70,7 +72,79 @@ foreach name $trunk_nets {
         foreach p $best { dict set kill "[lindex $p 0] [lindex $p 1]" [lindex $p 2] }
     }
 }
-puts "trunk_passages: $boxes M6 trunk guide boxes, [dict size $kill] stacks to remove"
+puts "trunk_passages: $boxes M6 trunk guide boxes, [dict size $kill] stacks in conflict"
+if {$::env(PASSAGES) == 3} {
+    # the stacks at either end of an M7 bridge (power_grid_post.tcl) stay: a rail under an M8 strap reaches M9
+    # only through them
+    set m7 [$tech findLayer M7]
+    set protected 0
+    foreach net_name {VDD VSS} {
+        foreach swire [[$block findNet $net_name] getSWires] {
+            foreach sbox [$swire getWires] {
+                if {![$sbox isVia] && [$sbox getTechLayer] eq $m7 && [$sbox getDX] < 0.05 * $dbu && \
+                        [$sbox getDY] > 0.3 * $dbu && [$sbox getDY] < 2.5 * $dbu} {
+                    set bx [expr {([$sbox xMin] + [$sbox xMax]) / 2}]
+                    foreach key [dict keys $kill] {
+                        lassign $key kx ky
+                        if {$kx == $bx && $ky >= [$sbox yMin] - 0.05 * $dbu && $ky <= [$sbox yMax] + 0.05 * $dbu} {
+                            dict unset kill $key
+                            incr protected
+                        }
+                    }
+                }
+            }
+        }
+    }
+    puts "trunk_passages: $protected conflicting stacks kept at M7 bridges"
+    # rail segments on M2 by net and centre line
+    set m2 [$tech findLayer M2]
+    set rails {}
+    foreach net_name {VDD VSS} {
+        foreach swire [[$block findNet $net_name] getSWires] {
+            foreach sbox [$swire getWires] {
+                if {![$sbox isVia] && [$sbox getTechLayer] eq $m2 && [$sbox getDX] > [$sbox getDY]} {
+                    set y [expr {([$sbox yMin] + [$sbox yMax]) / 2}]
+                    dict lappend rails "$net_name $y" [list [$sbox xMin] [$sbox xMax]]
+                }
+            }
+        }
+    }
+    # the stacks of each segment in x order
+    set segments {}
+    foreach p $pads {
+        lassign $p px py net_name
+        if {![dict exists $rails "$net_name $py"]} { continue }
+        foreach range [dict get $rails "$net_name $py"] {
+            lassign $range rx0 rx1
+            if {$px >= $rx0 && $px <= $rx1} {
+                dict lappend segments "$net_name $py $rx0" $px
+                break
+            }
+        }
+    }
+    set kept 0
+    set filtered {}
+    dict for {segment xs} $segments {
+        lassign $segment net_name py
+        set xs [lsort -integer $xs]
+        set left [llength $xs]
+        set previous_gone 0
+        foreach px $xs {
+            set key "$px $py"
+            if {[dict exists $kill $key] && !$previous_gone && $left > 2} {
+                dict set filtered $key $net_name
+                incr left -1
+                set previous_gone 1
+            } else {
+                if {[dict exists $kill $key]} { incr kept }
+                set previous_gone 0
+            }
+        }
+    }
+    set kill $filtered
+    puts "trunk_passages: $kept conflicting stacks kept on their rail segments"
+}
+puts "trunk_passages: [dict size $kill] stacks to remove"
 # remove every special shape of the stack near that point above M2: vias from V2 up, small metal patches M3..M8
 set win [expr {round(0.1 * $dbu)}]
 set big [expr {round(1.0 * $dbu)}]
