@@ -45,7 +45,9 @@ With the trunk alone, the pads reproduce four fifths of run 021's strays (712 ag
 out of the trunk's guide bands removes 93% of them. The cause in design review row 31 holds.
 
 Variant B clears one track per guide box, but the detailed router does not keep to the chosen track, so that most
-of its strays still lie at pads. Variant C works, but is not a fix as it stands. The platform's drop analysis on run
+of its strays still lie at pads. In one case read from its database, ``clock_tree_0_0_2_1`` runs on the rail track
+itself (y = 37.53 um, from x = 71.3 to 82.2 um, in a guide box two rows tall) and drops to M4 under the VDD pad at
+x = 76.688 um, while B had cleared the tracks beside other rails of the box. Variant C works, but is not a fix as it stands. The platform's drop analysis on run
 023's global-route database (``trunk_drop.tcl``; only the difference between its runs means anything, since
 sign-off computes the drop with its own values) gives 11.7% at VDD and 14.2% at VSS at the worst point for the grid
 as built, and with C's stacks removed it stops on 1,249 unconnected shapes: rail segments between the macros, whose
