@@ -46,10 +46,12 @@ proc yee_free_point {x y margin} {
     return [list $x $y]
 }
 
+# A buffer's output net gets its own name. With the buffer's name, the SPEF's internal nodes of the net (NAME:53)
+# read as pins of the instance, which the timer drops (STA-1652 in run 023's ECO sessions).
 proc yee_clock_buffer {cell name x y} {
     set block [ord::get_db_block]
     set inst [odb::dbInst_create $block $cell $name]
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_net]
     $net setSigType CLOCK
     [$inst findITerm Y] connect $net
     lassign [yee_free_point $x $y [expr {[$cell getWidth] / 2}]] x y
