@@ -12,7 +12,8 @@ the router's marker count after its pass 2, as for 013 and 014. Run 019 is the E
 database: its WNS, TNS and hold are the repair's own figures on extracted parasitics (with the placement estimate
 for the changed nets), and its DRC the router's count after its pass 1, where it was stopped. Runs 020 and 021 ran
 placement, the clock tree and global routing on 4 threads, and run 021 starts from run 018's clock-tree database, so
-its WNS, TNS and hold are at global routing after the repair hook and its DRC is the routing stage's count. Run 024
+its WNS, TNS and hold are at global routing after the repair hook and its DRC is the routing stage's count, as are
+run 023's (8 threads throughout, from an empty build folder). Run 024
 routes the clock nets alone on run 023's clock-tree database; its DRC is the router's count after pass 3 of the
 variant with the stacks in the trunk's guides removed.
 
@@ -41,5 +42,6 @@ run  what it decided                                stage reached   WNS (ps)  TN
 020  timing-driven placement rejected               global route    -45.6     -0.49     -89.1      6         n/a      n/a
 021  global route weighs resistance, then ECO       GDS             -30.3     -0.10     -70.3      0         18,096   15,329
 022  clock tree balanced level by level             clock tree      -2.6      -0.02     -70.9      0         n/a      15,329
+023  release run from an empty folder               GDS             0.0       0.00      -68.0      0         10,501   15,329
 024  trunk alone: M6 pads cause rule (a)            trunk routed    n/a       n/a       n/a        0         18       n/a
 ===  =============================================  ==============  ========  ========  =========  ========  =======  ===============
