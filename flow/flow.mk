@@ -129,7 +129,7 @@ $(FLOW_STAMPS)/route.done: $(FLOW_STAMPS)/route.key
 $(FLOW_STAMPS)/eco.key: FORCE | $(FLOW_STAMPS)/route.done
 	$(call flow_key,$(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc flow/constraints/yee_tile_func.sdc \
 		flow/constraints/yee_tile_shift.sdc flow/scripts/padding.tcl flow/scripts/global_route_pre.tcl \
-		flow/scripts/eco_timing.tcl flow/scripts/eco_repair.tcl,$(FLOW_FINAL_VARS))
+		flow/scripts/eco_timing.tcl flow/scripts/eco_repair.tcl flow/scripts/spef_drop_nets.py,$(FLOW_FINAL_VARS))
 
 FLOW_ECO_TIMING = $(FLOW_ORFS) run RUN_SCRIPT=$(abspath flow/scripts/eco_timing.tcl)
 

@@ -93,18 +93,201 @@ note "5_route            [markers $::env(REPORTS_DIR)/5_route_drc.rpt] router ma
 
 # Fillers come out first, so that new and resized cells find sites next to their old neighbours.
 remove_fillers
-set masters {}
-set places {}
-foreach inst [$block getInsts] {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
-    dict set places [$inst getName] [$inst getLocation]
+
+# The state that a round of repair starts from: each cell's master and place, each net's pins.
+proc snapshot {} {
+    global block masters places pins_before
+    set masters {}
+    set places {}
+    foreach inst [$block getInsts] {
+        dict set masters [$inst getName] [[$inst getMaster] getName]
+        dict set places [$inst getName] [$inst getLocation]
+    }
+    set pins_before [net_pins $block]
 }
-set pins_before [net_pins $block]
+
+# cells that the round added or resized
+proc changed_cells {round} {
+    global block masters
+    set changed {}
+    set added 0
+    set resized 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $masters $name]} {
+            dict set changed $name 1
+            incr added
+        } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+            dict set changed $name 1
+            incr resized
+        }
+    }
+    note "$round             $added cells added, $resized resized"
+    return $changed
+}
+
+# legalization
+# Only the added and resized cells move at first, each at most 10 um across and 5 um up or down, so that it stays
+# beside the pins it was sized for and the other wires stay valid. Where a cell finds no site within that bound the
+# placer stops. We then lift the bound, and as a last resort free the other cells too. Every cell that went beyond
+# the bound is listed, the new ones measured from where repair put them. Returns the cells placed or moved.
+proc legalize {round changed} {
+    global block places
+    set limit {10 5}
+    set staged {}
+    set locked {}
+    foreach inst [$block getInsts] {
+        dict set staged [$inst getName] [$inst getLocation]
+        if {![dict exists $changed [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    if {[catch {detailed_placement -max_displacement $limit} message]} {
+        note "legalization       no site within $limit um for some cells ($message), stock bound"
+        if {[catch {detailed_placement} message]} {
+            note "legalization       no site beside the locked cells ($message), all cells free"
+            foreach inst $locked {
+                $inst setPlacementStatus PLACED
+            }
+            detailed_placement
+        }
+    }
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+
+    set micron [$block getDbUnitsPerMicron]
+    set far {}
+    set moved {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        lassign [dict get $staged $name] x0 y0
+        lassign [$inst getLocation] x1 y1
+        set dx [expr {abs($x1 - $x0) / double($micron)}]
+        set dy [expr {abs($y1 - $y0) / double($micron)}]
+        if {$dx > [lindex $limit 0] || $dy > [lindex $limit 1]} {
+            lappend far [list $name [[$inst getMaster] getName] $dx $dy]
+        }
+        if {[dict exists $changed $name] || [$inst getLocation] ne [dict get $places $name]} {
+            dict set moved $name 1
+        }
+    }
+    set output [open $::env(REPORTS_DIR)/5_4_eco_moved_$round.rpt w]
+    foreach cell [lsort -real -decreasing -index 2 $far] {
+        puts $output [format "%-60s %-24s %8.2f %8.2f" {*}$cell]
+    }
+    close $output
+    note "legalization       [dict size $moved] cells placed or moved, [llength $far] of them beyond $limit um"
+    return $moved
+}
+
+# nets to route again
+# A net is routed again when its pins changed (buffers, pin swaps, clones) or when a cell on it was added, resized or
+# moved. Its wires are removed, because the detailed router keeps every net that has wires as it stands.
+proc changed_nets {moved} {
+    global block pins_before
+    set dirty {}
+    dict for {name pins} [net_pins $block] {
+        if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+            dict set dirty $name 1
+            continue
+        }
+        foreach pin $pins {
+            if {[dict exists $moved [lindex [split $pin /] 0]]} {
+                dict set dirty $name 1
+                break
+            }
+        }
+    }
+    return $dirty
+}
+
+# guides against the pins' bounding box
+# A net whose guides run more than twice its half perimeter plus 20 um counts as a detour; each is listed with its
+# figures. The guide length is the sum of the long sides of its boxes, so a via box adds a little.
+proc detours {round names} {
+    global block
+    set micron [$block getDbUnitsPerMicron]
+    set rows {}
+    set total 0.0
+    foreach name $names {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            continue
+        }
+        set xs {}
+        set ys {}
+        foreach iterm [$net getITerms] {
+            lassign [$iterm getAvgXY] found x y
+            if {$found} {
+                lappend xs $x
+                lappend ys $y
+            }
+        }
+        foreach bterm [$net getBTerms] {
+            foreach bpin [$bterm getBPins] {
+                set box [$bpin getBBox]
+                lappend xs [$box xCenter]
+                lappend ys [$box yCenter]
+            }
+        }
+        if {[llength $xs] < 2} {
+            continue
+        }
+        set xs [lsort -integer $xs]
+        set ys [lsort -integer $ys]
+        set span [expr {([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) / double($micron)}]
+        set length 0
+        foreach guide [$net getGuides] {
+            set box [$guide getBox]
+            incr length [expr {max([$box dx], [$box dy])}]
+        }
+        set length [expr {$length / double($micron)}]
+        set total [expr {$total + $length}]
+        if {$length > 2 * $span + 20} {
+            lappend rows [list $name [llength $xs] $span $length]
+        }
+    }
+    set output [open $::env(REPORTS_DIR)/5_4_eco_detours_$round.rpt w]
+    foreach row [lsort -real -decreasing -index 3 $rows] {
+        puts $output [format "%-60s %4d pins %8.1f um span %8.1f um of guides" {*}$row]
+    }
+    close $output
+    note [format "guides             %d changed nets, %.0f um of guides, %d detours" [llength $names] $total \
+        [llength $rows]]
+}
+
+# Parasitics for the next round: the global router's estimate for the nets routed again, the extraction for the rest.
+proc guide_parasitics {names} {
+    global before_spef
+    set list_file $::env(RESULTS_DIR)/5_4_eco_changed_nets.txt
+    set output [open $list_file w]
+    puts $output [join $names \n]
+    close $output
+    set kept_spef $::env(RESULTS_DIR)/5_4_eco_kept.spef
+    exec python3 $::env(YEE_ROOT)/flow/scripts/spef_drop_nets.py $before_spef $list_file $kept_spef >@ stdout
+    estimate_parasitics -global_routing
+    read_parasitics $kept_spef
+}
 
 # repair
 # The global router watches every change from here on and routes the changed nets again at the end. Its settings are
 # not kept in the database, so the layer ranges and capacities of global routing are set again.
+# Its capacity on M2 to M5 is left whole here. The margin of global routing reserves room for pin access among nets
+# that have no wires yet; here every other net is routed, and its guides already fill that margin. On run 023's routed
+# database, with the margin, the incremental router finished with congestion and gave the 1,390 changed nets 132.6 mm
+# of guides, 259 of them over 200 um (a 21 um net got 471 um); the global router's estimate then read setup at -344.9
+# ps at SS. Without the margin: no congestion, 74.7 mm, 37 over 200 um, -82.6 ps (run 026).
 source $::env(YEE_ROOT)/flow/scripts/global_route_pre.tcl
+set_global_routing_layer_adjustment M2-M5 0.0
+set resistance_aware {}
+if {[env_var_equals ENABLE_RESISTANCE_AWARE 1]} {
+    set resistance_aware -resistance_aware
+}
+
+snapshot
 global_route -start_incremental -allow_congestion
 repair_design -verbose
 # Setup is repaired by sizing, pin swaps and cloning. Rebuffering stops on the routed database's guides (RSZ-0074),
@@ -136,97 +319,44 @@ foreach pin $short {
 }
 note "repair             $delayed buffers in front of hold endpoints that repair_timing left"
 
-set changed {}
-set added 0
-set resized 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $masters $name]} {
-        dict set changed $name 1
-        incr added
-    } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
-        dict set changed $name 1
-        incr resized
-    }
-}
-note "repair             $added cells added, $resized resized"
-
-# legalization
-# Only the added and resized cells move at first, each at most 10 um across and 5 um up or down, so that it stays
-# beside the pins it was sized for and the other wires stay valid. Where a cell finds no site within that bound the
-# placer stops. We then lift the bound, and as a last resort free the other cells too.
-set limit {10 5}
-set staged {}
-set locked {}
-foreach inst [$block getInsts] {
-    dict set staged [$inst getName] [$inst getLocation]
-    if {![dict exists $changed [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-if {[catch {detailed_placement -max_displacement $limit} message]} {
-    note "legalization       no site within $limit um for some cells ($message), stock bound"
-    if {[catch {detailed_placement} message]} {
-        note "legalization       no site beside the locked cells ($message), all cells free"
-        foreach inst $locked {
-            $inst setPlacementStatus PLACED
-        }
-        detailed_placement
-    }
-}
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# Every cell that went beyond the bound is listed, the new ones measured from where repair put them.
-set micron [$block getDbUnitsPerMicron]
-set far {}
-set moved {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    lassign [dict get $staged $name] x0 y0
-    lassign [$inst getLocation] x1 y1
-    set dx [expr {abs($x1 - $x0) / double($micron)}]
-    set dy [expr {abs($y1 - $y0) / double($micron)}]
-    if {$dx > [lindex $limit 0] || $dy > [lindex $limit 1]} {
-        lappend far [list $name [[$inst getMaster] getName] $dx $dy]
-    }
-    if {[dict exists $changed $name] || [$inst getLocation] ne [dict get $places $name]} {
-        dict set moved $name 1
-    }
-}
-set output [open $::env(REPORTS_DIR)/5_4_eco_moved.rpt w]
-foreach cell [lsort -real -decreasing -index 2 $far] {
-    puts $output [format "%-60s %-24s %8.2f %8.2f" {*}$cell]
-}
-close $output
-note "legalization       [dict size $moved] cells placed or moved, [llength $far] of them beyond $limit um"
-
-# nets to route again
-# A net is routed again when its pins changed (buffers, pin swaps, clones) or when a cell on it was added, resized or
-# moved. Its wires are removed, because the detailed router keeps every net that has wires as it stands.
-set dirty {}
-dict for {name pins} [net_pins $block] {
-    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
-        dict set dirty $name 1
-        continue
-    }
-    foreach pin $pins {
-        if {[dict exists $moved [lindex [split $pin /] 0]]} {
-            dict set dirty $name 1
-            break
-        }
-    }
-}
+set moved [legalize round1 [changed_cells round1]]
+set dirty [changed_nets $moved]
 set unrouted [unroute $block [dict keys $dirty]]
-set resistance_aware {}
-if {[env_var_equals ENABLE_RESISTANCE_AWARE 1]} {
-    set resistance_aware -resistance_aware
-}
 global_route -end_incremental -allow_congestion {*}$resistance_aware \
     -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+note "routing            [dict size $dirty] nets changed ($unrouted had wires)"
+detours round1 [dict keys $dirty]
+
+# second round against the new guides
+# Repair sized the first round's nets for straight wires. The incremental router still takes some of them round
+# congestion (run 026: a hold buffer's net on the APB address, 44.6 fF), so a second round repairs setup and hold
+# against their guides and the nets that it changes are routed again. It sizes and swaps pins only, and adds hold
+# buffers: repair_design and rebuffering stop here (RSZ-0074, a net whose guides from the routed database reach one
+# of its two pins). A repair that stops keeps what it changed, and the stage goes on.
+guide_parasitics [dict keys $dirty]
+figures "round1 guides"
+snapshot
+global_route -start_incremental -allow_congestion
+foreach {kind margin} [list -setup $::env(SETUP_SLACK_MARGIN) -hold $::env(HOLD_SLACK_MARGIN)] {
+    set options [list $kind ${kind}_margin $margin -verbose]
+    if {$kind eq "-setup"} {
+        lappend options -skip_buffering -skip_buffer_removal
+    }
+    if {[catch {repair_timing {*}$options} message]} {
+        note "round2             repair_timing $kind stopped: $message"
+    }
+}
+set moved [legalize round2 [changed_cells round2]]
+set dirty2 [changed_nets $moved]
+set unrouted [unroute $block [dict keys $dirty2]]
+global_route -end_incremental -allow_congestion {*}$resistance_aware \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_eco2.rpt
+note "routing            [dict size $dirty2] nets changed ($unrouted had wires)"
+set dirty [dict merge $dirty $dirty2]
+detours round2 [dict keys $dirty]
+guide_parasitics [dict keys $dirty]
+figures "round2 guides"
+
 set open 0
 set unguided 0
 foreach net [$block getNets] {
@@ -238,7 +368,12 @@ foreach net [$block getNets] {
         incr unguided
     }
 }
-note "routing            [dict size $dirty] nets changed ($unrouted had wires), $open to route, $unguided without guides"
+note "routing            $open nets to route, $unguided without guides"
+if {[env_var_equals YEE_ECO_STUDY 1]} {
+    note "study              stops before detailed routing"
+    close $summary
+    exit
+}
 
 # detailed routing
 # The router can stop with DRT-1231 (a pin without an access point) on a net that the repair did not touch, next to a
