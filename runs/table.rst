@@ -13,7 +13,7 @@ database: its WNS, TNS and hold are the repair's own figures on extracted parasi
 for the changed nets), and its DRC the router's count after its pass 1, where it was stopped. Runs 020 and 021 ran
 placement, the clock tree and global routing on 4 threads, and run 021 starts from run 018's clock-tree database, so
 its WNS, TNS and hold are at global routing after the repair hook and its DRC is the routing stage's count, as are
-run 023's (8 threads throughout, from an empty build folder). Run 024
+run 023's (8 threads throughout, from an empty build folder) and run 025's (8 threads, from run 023's placement). Run 024
 routes the clock nets alone on run 023's clock-tree database; its DRC is the router's count after pass 3 of the
 variant with the stacks in the trunk's guides removed. Run 026 is the ECO on run 023's routed database, stopped
 before its detailed routing: WNS, TNS and hold are its second round's estimate (the global router's for the changed
@@ -46,5 +46,6 @@ run  what it decided                                stage reached   WNS (ps)  TN
 022  clock tree balanced level by level             clock tree      -2.6      -0.02     -70.9      0         n/a      15,329
 023  release run from an empty folder               GDS             0.0       0.00      -68.0      0         10,501   15,329
 024  trunk alone: M6 pads cause rule (a)            trunk routed    n/a       n/a       n/a        0         18       n/a
+025  ECO in two rounds: hold met at sign-off        GDS             0.1       0.00      -67.5      0         11,089   15,329
 026  ECO routes with full M2-M5 capacity            ECO global rt   0.4       0.00      -27.0      0         n/a      n/a
 ===  =============================================  ==============  ========  ========  =========  ========  =======  ===============
