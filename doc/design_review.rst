@@ -257,14 +257,17 @@ Physical design
        found 1,866 unconnected VDD and 138 VSS shapes on the placed database. Each stack that ends on M7 now gets
        an M7 wire along its column to the nearest stack of its net that reaches M9 (commit d58e242: 1,066 bridges,
        the longest 0.54 um).
-     - the flow's grid check in CI; sign-off lvs, drc and ir of run 023 (not finished yet)
+     - the flow's grid check in CI; sign-off of runs 023 and 025: ir passes (2.21% at VDD on run 025), grid passes;
+       LVS of run 023 still lists VDD and VSS in one group of shorted nets together with signal nets at the routing
+       markers, which was not traced to its shapes
    * - 30
      - pdngen's default arrays put two V6 cuts 34 nm apart in each stack, where the kit asks 45 nm (run 021: 4,937
        findings of V6.S.1-2-3).
      - minor
      - The grid's connections use a cut pitch of 0.114 um, which leaves one cut a level from V4 to V8 in each stack
        (commit b5f1174).
-     - sign-off drc of run 023 (not finished yet)
+     - sign-off drc of runs 023 and 025: V6.S.1-2-3 fell from 4,937 findings (run 021) to 210 and 225, still
+       open; where the rest lie was not sorted
    * - 31
      - Rule (a) asks double spacing (64 nm) on the clock trunk's M6 wires. Each row has four M6 tracks: the rail's,
        where the grid's stack pads sit at every strap column, two beside it that pass those pads 36 nm away, and the
@@ -278,4 +281,5 @@ Physical design
        the trunk's M6 guides removed, 51. Removed that way, the stacks of some rail segments between the macros
        all go, so a fix must keep the last stacks of every rail segment, hold the trunk's horizontal spans to the
        tracks it clears, and show the drop at sign-off.
-     - the own rule report on the routed database (fails; listed in the open items); run 024 for the cause
+     - the own rule report on the routed database (fails: run 025 736 strays; listed in the open items); run 024 for
+       the cause

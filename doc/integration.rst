@@ -6,10 +6,9 @@ Integration notes
 see the same clock and the same port timing. The ports, beats and registers are specified in the interface
 description. This page gives what the chip must do around them.
 
-The figures below come from run 018 and its hand-off views, unless a section names run 014 or run 021. Run 021,
-routed later from run 018's clock-tree database, is now the best routed database, and its views were built but have
-not yet been carried into every table here. No run is signed off (see the README). Where a figure will move with the next database, the text says which view to take it
-from.
+The clock figures below come from run 025, the best routed database, and its hand-off views. Other figures come from
+run 018 and its views unless a section names another run. No run is signed off (see the README). Where a figure
+will move with the next database, the text says which view to take it from.
 
 Hand-off views
 --------------
@@ -182,7 +181,10 @@ Clocks
 port delay of the tile (360 ps to the particle engine, 450 ps to the router, 2.0 ns on APB) counts from the tile's
 own mean register arrival of that clock, not from its pin.
 
-The views of run 018 give these figures, nominal and extracted, counted from the pins. The earliest and latest
+The views of run 025 give these figures, nominal and extracted, counted from the pins. Its typical and fast views
+fail the model check on one hold arc of ``hout_data[73]`` (20.0 and 20.2 ps pessimistic, against a bound of 20 ps),
+so ``make views`` does not install them; the figures of those corners are read from the setup views in
+``build/views/work``, which pass. The earliest and latest
 register arrivals are the setup view's ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs (rising edge),
 which the chip's tree builder reads. The mean register arrival is the reference of every port delay, from the port
 timing that ``make views`` writes beside the model check (``work/yee_tile_<corner>_ports.txt``).
@@ -196,30 +198,30 @@ timing that ``make views`` writes beside the model check (``work/yee_tile_<corne
      - ``clk`` mean (ps)
      - ``pclk`` mean (ps)
    * - SS
-     - 370.8
-     - 518.9
-     - 437.3
-     - 43.3
+     - 217.6
+     - 293.4
+     - 256.9
+     - 43.0
    * - TT
-     - 316.7
-     - 447.5
-     - 373.6
-     - 34.5
+     - 174.8
+     - 239.0
+     - 207.5
+     - 34.3
    * - FF
-     - 289.3
-     - 412.5
-     - 341.5
-     - 30.0
+     - 152.6
+     - 211.7
+     - 182.3
+     - 29.9
 
-The specification allows 80 ps of skew and 350 ps of insertion, so that one chip tree serves 64 equal tiles. Run 018
-misses both: the own clock check (``make check-clocks``), which counts from a BUFx2 driving the pin as the
-constraints assume, reads 136.4 ps of skew and 531.0 ps of insertion at SS (run 014: 203.2 ps and 534.1 ps). Run
-021 meets both on the same tree: 75.4 ps and 322.8 ps at SS, 64.3 and 260.4 ps at TT, 59.5 and 229.1 ps at FF, with
-the mean register arrival at 285.8 ps (SS), 227.1 ps (TT) and 197.1 ps (FF). Take the chip's balancing from run
-021's views. Every tile has the same insertion and
+The specification allows 80 ps of skew and 350 ps of insertion, so that one chip tree serves 64 equal tiles. The own
+clock check (``make check-clocks``), which counts from a BUFx2 driving the pin as the constraints assume, read 75.4
+ps of skew and 322.8 ps of insertion at SS on run 021 (run 018: 136.4 ps and 531.0 ps). On run 025 the views above
+spread the register arrivals over 75.8 ps at SS, and sign-off reads the port registers within 28.6 ps of their mean
+at SS (limit 45.5 ps); the own check had not finished on it when this was written. Take the chip's balancing from
+run 025's views. Every tile has the same insertion and
 each halo link joins two tiles, so the chip's tree must reach the 64 ``clk`` pins at one time within its own skew
 budget. It must clock the particle engine's and the router's port registers the mean arrival above after the tile's
-pin (358 ps at SS, 276 ps at FF), and the APB master's registers likewise for ``pclk``.
+pin (256.9 ps at SS, 182.3 ps at FF, from run 025's views), and the APB master's registers likewise for ``pclk``.
 
 Resets
 ------
@@ -422,8 +424,8 @@ chains 0 to 14 hold 1,610 to 1,612 flops and chain 15 holds 71. Chains 4, 9, 13 
 Known risks
 -----------
 
-The specification names three risks. Each is shown here with its figure from run 014, with run 018's where it
-was read.
+The specification names three risks. Each is shown here with its figure from run 025, with earlier runs' where
+they show the trend.
 
 **Streams across the memory row.** The 768-bit and 384-bit streams must reach lanes fed by memories spread along the
 narrow outline, across the row where M6 and M7 lose a quarter of their tracks and carry the clock trunk. The floorplan
@@ -434,12 +436,15 @@ trunk. In run 014 global routing used 33.6% of M6 after 514 of its 2,056 tracks 
 the leaf level had 4,863 um of M6 and 3,926 um of M7. Detailed routing still left 4,936 markers on M6, 95% of them
 within 0.3 um of an M9 strap, where the supply via stacks cut the tracks, and rule (a) fails with 157 trunk shapes
 closer than double spacing. So on M6 the via stacks and the trunk's spacing bind, not the count of free tracks. In
-run 018, with the stack pads clear of the tracks, M6 had 493 markers and rule (a) 115 trunk shapes too close.
+run 018, with the stack pads clear of the tracks, M6 had 493 markers and rule (a) 115 trunk shapes too close. In run
+025 global routing used 37.5% of M6, the clock above the leaf level had 5,559 um of M6 and 5,305 um of M7 but still
+4,502 um on M2 to M5, and rule (a) fails with 736 trunk segments on M1 to M5 away from the pins and 123 trunk shapes
+closer than double spacing, most of them at the grid's stack pads on M6 (run 024).
 
 **Padding in the lanes.** Every cell with five or more signal pins gets one free site on each side (rule (b)), and
-these are mostly the lanes' scan flops and wide AOI and OAI cells. The rule report of run 014 counts 33,991 such
-cells, 38% of the 89,615 cells after synthesis: the 24,226 scan flops of the chains and about 9,800 wide logic
-cells. Every one has its free site on each side. Two sites of 0.054 x 0.27 um a cell come to about 990 um2, 6% of
+these are mostly the lanes' scan flops and wide AOI and OAI cells. The rule report of run 025 counts 34,198 such
+cells, among them the 24,555 scan flops of types SDFHx1 and SDFHx2, and rule (b) is met.
+Run 014 counted 33,991, 38% of the 89,615 cells after synthesis. Every one has its free site on each side. Two sites of 0.054 x 0.27 um a cell come to about 990 um2, 6% of
 the 16,148 um2 of placed cells, and most of it falls in the lanes' band. So the lanes pack denser than the 51.7%
 starting utilization suggests.
 
@@ -447,7 +452,9 @@ starting utilization suggests.
 caps the depth of the curl adders and the PML shift-add chain. The pipeline puts a value on the link 7 cycles after
 its read (two stages of lane arithmetic, R + 3 and R + 4), and the third beat of a corner word leaves 2 cycles
 later, so 3 cycles remain. The bench's assertion of the bound holds in all 12 runs (RTL of commit 8cc90f1). The
-routed timing is where the bound bites: run 018 misses setup by 233 ps at SS on a lane's damping register, and
-run 014 missed by 448 ps at SS on the path from the stencil's operand
+routed timing is where the bound bites: run 025 misses setup by 291 ps at SS from the stencil's
+``lane_lower1`` operand register to a lane's ``stage_half`` register (most of it lost in the ECO's routing), run 018
+missed by 233 ps at SS on a lane's damping register, and
+run 014 by 448 ps at SS on the path from the stencil's operand
 register through the curl differences to a lane's half-step register. Each stage added to the lanes to close that
 takes one of the 3 spare cycles.
