@@ -1,0 +1,540 @@
+# Trunk alone with planned M6 spans: one cleared rail per column crossing, guides that jog between bands
+# Usage: PLATFORM_DIR=... YEE_ROOT=... ODB=4_cts.odb OUT=out.odb THREADS=4 ITER=3 JOGS=0|1 KEEPOUTS=0|1 \
+#        KEEP=1|2 ROWS=0|1 ROUTE=0|1 openroad -no_init -exit flow/experiments/trunk_spans.tcl
+set platform $::env(PLATFORM_DIR)
+foreach f [glob $platform/lib/NLDM/*_TT_nldm_2*.lib*] {
+    if {[string match *SRAM* $f]} {
+        continue
+    }
+    read_liberty $f
+}
+read_liberty $platform/lib/NLDM/fakeram_256x128.lib
+read_liberty $platform/lib/NLDM/fakeregfile_32x46.lib
+read_db $::env(ODB)
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$block getDbUnitsPerMicron]
+set m6 [$tech findLayer M6]
+set m7 [$tech findLayer M7]
+
+# clock nets only, trunk as in detail_route_pre.tcl
+proc is_register_clock {iterm} {
+    global register_clocks
+    set mterm [$iterm getMTerm]
+    set name [[$mterm getMaster] getName]/[$mterm getName]
+    if {![info exists register_clocks($name)]} {
+        set port [lindex [get_lib_pins -quiet */$name] 0]
+        set register_clocks($name) [expr {$port ne "" && [get_property $port is_register_clock]}]
+    }
+    return $register_clocks($name)
+}
+set trunk_nets {}
+set removed_nets 0
+foreach net [$block getNets] {
+    set type [$net getSigType]
+    if {$type eq "POWER" || $type eq "GROUND"} {
+        continue
+    }
+    if {$type ne "CLOCK"} {
+        odb::dbNet_destroy $net
+        incr removed_nets
+        continue
+    }
+    set leaf 0
+    foreach iterm [$net getITerms] {
+        if {[is_register_clock $iterm]} {
+            set leaf 1
+            break
+        }
+    }
+    if {!$leaf} {
+        lappend trunk_nets [$net getName]
+    }
+}
+puts "trunk_spans: removed $removed_nets signal nets, [llength $trunk_nets] trunk nets"
+
+set_thread_count $::env(THREADS)
+set_routing_layers -signal M2-M7 -clock M6-M7
+set_global_routing_layer_adjustment M2-M5 0.10
+set_global_routing_layer_adjustment M6-M7 0.0
+global_route -verbose
+
+# free M6 tracks
+set reserved {}
+foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[$box getTechLayer] eq $m6} {
+        lappend reserved [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+}
+set tracks {}
+foreach y [lsort -integer -unique [[$block findTrackGrid $m6] getGridY]] {
+    if {[lsearch -exact -integer $reserved $y] < 0} {
+        lappend tracks $y
+    }
+}
+
+# grid stacks by their M6 pad
+# A stack is removable when it stands on an M2 rail of its own net and no M7 bridge leads to it: a bridged stack
+# carries the rail under an M8 strap as well (power_grid_post.tcl).
+set row_height [expr {round(0.270 * $dbu)}]
+set rails {}
+set whole {}
+foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach sbox [$swire getWires] {
+            if {[$sbox isVia]} {
+                set via [$sbox getBlockVia]
+                if {$via ne "NULL" && [string match via8_9_* [$via getName]]} {
+                    dict set whole "[join [$sbox getViaXY]] $net_name" 1
+                }
+            } elseif {[[$sbox getTechLayer] getName] eq "M2" && [$sbox getDX] > [$sbox getDY]} {
+                dict lappend rails "$net_name [expr {([$sbox yMin] + [$sbox yMax]) / 2}]" [list [$sbox xMin] [$sbox xMax]]
+            }
+        }
+    }
+}
+set bridged {}
+foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach sbox [$swire getWires] {
+            if {![$sbox isVia] && [$sbox getTechLayer] eq $m7 && [$sbox getWireShapeType] eq "STRIPE" && \
+                    [$sbox getDX] < 0.05 * $dbu && [$sbox getDY] < 2.5 * $dbu} {
+                set x [expr {([$sbox xMin] + [$sbox xMax]) / 2}]
+                set half [expr {[$sbox getDX] / 2}]
+                foreach y [list [expr {[$sbox yMin] + $half}] [expr {[$sbox yMax] - $half}]] {
+                    if {[dict exists $whole "$x $y $net_name"]} {
+                        dict set bridged "$x $y" 1
+                    }
+                }
+            }
+        }
+    }
+}
+set pads {}
+set segments {}
+set bucket_width [expr {round(2.0 * $dbu)}]
+set pad_buckets {}
+foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach sbox [$swire getWires] {
+            if {![$sbox isVia] || [$sbox getTechVia] eq "NULL" || [[$sbox getTechVia] getName] ne "VIA56"} {
+                continue
+            }
+            lassign [$sbox getViaXY] x y
+            set segment ""
+            if {![dict exists $bridged "$x $y"] && [dict exists $rails "$net_name $y"]} {
+                foreach range [dict get $rails "$net_name $y"] {
+                    if {$x >= [lindex $range 0] && $x <= [lindex $range 1]} {
+                        set segment "$net_name $y [lindex $range 0]"
+                        dict lappend segments $segment $x
+                    }
+                }
+            }
+            set pad [list $x $y $net_name $segment]
+            lappend pads $pad
+            dict lappend pad_buckets [expr {$x / $bucket_width}] $pad
+        }
+    }
+}
+dict for {segment xs} $segments {
+    dict set segments $segment [lsort -integer $xs]
+}
+puts "trunk_spans: [llength $pads] M6 pads, [dict size $segments] rail segments with removable stacks,\
+    [dict size $bridged] bridged stacks kept"
+
+proc pads_near {x0 x1} {
+    set found {}
+    for {set b [expr {$x0 / $::bucket_width - 1}]} {$b <= $x1 / $::bucket_width + 1} {incr b} {
+        if {[dict exists $::pad_buckets $b]} {
+            foreach pad [dict get $::pad_buckets $b] {
+                if {[lindex $pad 0] >= $x0 && [lindex $pad 0] <= $x1} {
+                    lappend found $pad
+                }
+            }
+        }
+    }
+    return $found
+}
+
+# spans: each trunk net's M6 guides, merged along a gcell row
+set gcell [expr {round(0.570 * $dbu)}]
+set spans {}
+foreach name $trunk_nets {
+    set boxes {}
+    foreach guide [[$block findNet $name] getGuides] {
+        if {[$guide getLayer] eq $m6 && [$guide getViaLayer] eq $m6} {
+            set box [$guide getBox]
+            lappend boxes [list [$box yMin] [$box xMin] [$box xMax] [$box yMax]]
+        }
+    }
+    set current ""
+    foreach box [lsort -integer -index 0 [lsort -integer -index 1 $boxes]] {
+        lassign $box y0 x0 x1 y1
+        if {$current ne "" && [lindex $current 1] == $y0 && $x0 <= [lindex $current 3]} {
+            lset current 3 [expr {max($x1, [lindex $current 3])}]
+            continue
+        }
+        if {$current ne ""} {
+            lappend spans $current
+        }
+        set current [list $name $y0 $x0 $x1 $y1]
+    }
+    if {$current ne ""} {
+        lappend spans $current
+    }
+}
+
+# Spacing of a double-spaced 32 nm trunk wire from a pad (46 nm wide, 54 nm with its patch, 32 nm tall): the tracks
+# within 96 nm of the pad's centre across, over 91 nm of it along.
+set across [expr {round(0.096 * $dbu)}]
+set along [expr {round(0.091 * $dbu)}]
+
+set removed {}
+set placed {}
+set refusals {}
+
+proc rail_of {t} {
+    return [expr {round(double($t) / $::row_height) * $::row_height}]
+}
+
+# A piece may take track t when no pad it conflicts with is fixed (with ROWS, no pad that conflicts with any of the
+# three tracks of t's gcell row), and removing its removable pads leaves every rail segment with KEEP stacks or more
+# and no two neighbours removed. Returns the pads to remove, or "fixed" and the reason.
+proc piece_cost {x0 x1 t} {
+    global removed segments placed across along
+    set remove {}
+    set centre [expr {$::env(ROWS) ? [rail_of $t] : $t}]
+    set reach [expr {$::env(ROWS) ? $across + round(0.068 * $::dbu) : $across}]
+    foreach pad [pads_near [expr {$x0 - $along}] [expr {$x1 + $along}]] {
+        lassign $pad x y net_name segment
+        if {abs($y - $centre) >= $reach || [dict exists $removed "$x $y"]} {
+            continue
+        }
+        if {$segment eq ""} {
+            return "fixed pad"
+        }
+        lappend remove $pad
+    }
+    set trial $removed
+    foreach pad $remove {
+        lassign $pad x y net_name segment
+        set xs [dict get $segments $segment]
+        set index [lsearch -exact -integer $xs $x]
+        foreach neighbour [list [lindex $xs $index-1] [lindex $xs $index+1]] {
+            if {$neighbour ne "" && [dict exists $trial "$neighbour $y"]} {
+                return "fixed neighbour"
+            }
+        }
+        dict set trial "$x $y" $segment
+    }
+    foreach pad $remove {
+        set segment [lindex $pad 3]
+        set left 0
+        foreach x [dict get $segments $segment] {
+            if {![dict exists $trial "$x [lindex $pad 1]"]} {
+                incr left
+            }
+        }
+        if {$left < $::env(KEEP)} {
+            return "fixed segment"
+        }
+    }
+    foreach other $placed {
+        lassign $other ox0 ox1 ot
+        if {$ox0 < $x1 && $ox1 > $x0 && ($::env(ROWS) ? [rail_of $ot] == [rail_of $t] : abs($ot - $t) < $across)} {
+            return "fixed trunk"
+        }
+    }
+    return $remove
+}
+
+# best free track of a band for a piece: fewest removals, then the track on or nearest a rail
+proc piece_track {x0 x1 y0 y1} {
+    global tracks row_height
+    set best ""
+    foreach t $tracks {
+        if {$t < $y0 || $t >= $y1} {
+            continue
+        }
+        set remove [piece_cost $x0 $x1 $t]
+        if {[lindex $remove 0] eq "fixed"} {
+            dict incr ::refusals [lindex $remove 1]
+            continue
+        }
+        set offset [expr {min($t % $row_height, $row_height - $t % $row_height)}]
+        set score [expr {1000 * [llength $remove] + $offset}]
+        if {$best eq "" || $score < [lindex $best 0]} {
+            set best [list $score $t $remove]
+        }
+    }
+    return $best
+}
+
+# pieces of a span: one per crossing of a column of pads (a VDD and a VSS strap 0.256 um apart, or the 1.024 um
+# lattice over a register file), cut at the gcell midway between crossings
+proc span_pieces {x0 y0 x1 y1} {
+    global gcell across
+    set xs {}
+    foreach pad [pads_near $x0 $x1] {
+        lassign $pad x y net_name segment
+        if {$y > $y0 - $gcell - $across && $y < $y1 + $gcell + $across} {
+            lappend xs $x
+        }
+    }
+    set crossing {}
+    foreach x [lsort -integer -unique $xs] {
+        if {![llength $crossing] || $x - [lindex $crossing end 1] > 2 * $gcell} {
+            lappend crossing [list $x $x]
+        } else {
+            lset crossing end 1 $x
+        }
+    }
+    set pieces {}
+    set start $x0
+    for {set i 1} {$i < [llength $crossing]} {incr i} {
+        set cut [expr {([lindex $crossing $i-1 1] + [lindex $crossing $i 0]) / 2 / $gcell * $gcell}]
+        lappend pieces [list $start [expr {$cut + $gcell}]]
+        set start $cut
+    }
+    lappend pieces [list $start $x1]
+    return $pieces
+}
+
+# plan, longest spans first
+# Each span is tried with its odd pieces above and below its own row, and keeps the side that leaves fewer pieces
+# without a track, then removes fewer stacks. A piece off its preferred row costs as much as 1.5 stacks.
+set die [$block getDieArea]
+set plan {}
+set unresolved 0
+set jogs 0
+foreach span [lsort -decreasing -integer -command {apply {{a b} {
+        expr {([lindex $a 3] - [lindex $a 2]) - ([lindex $b 3] - [lindex $b 2])}}}} $spans] {
+    lassign $span name y0 x0 x1 y1
+    set pieces [expr {$::env(JOGS) ? [span_pieces $x0 $y0 $x1 $y1] : [list [list $x0 $x1]]}]
+    set choice ""
+    foreach side [expr {[llength $pieces] > 1 ? {1 -1} : {1}}] {
+        set saved_removed $removed
+        set saved_placed $placed
+        set result {}
+        set misses 0
+        set previous ""
+        foreach piece $pieces {
+            lassign $piece px0 px1
+            set preferred [expr {[llength $result] % 2 ? $y0 + $side * $gcell : $y0}]
+            set best ""
+            foreach band [list $preferred $y0 [expr {$y0 + $gcell}] [expr {$y0 - $gcell}]] {
+                if {$band == $previous || $band < [$die yMin] || $band + $gcell > [$die yMax]} {
+                    continue
+                }
+                set candidate [piece_track $px0 $px1 $band [expr {$band + $gcell}]]
+                if {$candidate eq ""} {
+                    continue
+                }
+                if {$band != $preferred} {
+                    lset candidate 0 [expr {[lindex $candidate 0] + 1500}]
+                }
+                if {$best eq "" || [lindex $candidate 0] < [lindex $best 0]} {
+                    set best [list {*}$candidate $band]
+                }
+            }
+            if {$best eq ""} {
+                incr misses
+                set band [expr {$preferred == $previous ? $y0 : $preferred}]
+                lappend result [list $px0 $px1 $band [expr {$band + $gcell}] ""]
+                set previous $band
+                continue
+            }
+            lassign $best score t remove band
+            foreach pad $remove {
+                dict set removed "[lindex $pad 0] [lindex $pad 1]" [lindex $pad 3]
+            }
+            lappend placed [list $px0 $px1 $t]
+            lappend result [list $px0 $px1 $band [expr {$band + $gcell}] $t]
+            set previous $band
+        }
+        set total [expr {$misses * 10000 + [dict size $removed]}]
+        if {$choice eq "" || $total < [lindex $choice 0]} {
+            set choice [list $total $side $result $removed $placed $misses]
+        }
+        set removed $saved_removed
+        set placed $saved_placed
+    }
+    lassign $choice - side result removed placed misses
+    incr unresolved $misses
+    for {set i 1} {$i < [llength $result]} {incr i} {
+        if {[lindex $result $i 2] != [lindex $result $i-1 2]} {
+            incr jogs
+        }
+    }
+    lappend plan [list $name $y0 $x0 $x1 $y1 $side $result]
+}
+puts "trunk_spans: [llength $spans] spans, $jogs jogs, [dict size $removed] stacks to remove,\
+    $unresolved pieces without a clear track"
+puts "trunk_spans: track choices refused for a $refusals"
+set listing [open $::env(OUT).plan w]
+foreach item $plan {
+    puts $listing $item
+}
+close $listing
+
+# guides: pieces off the span's own gcell row, joined to it by M7
+# Where a piece leaves the span's row, the net's other guides in that row (pin stacks, M7 branches) keep a one-gcell
+# M6 guide and get an M7 guide across to the piece.
+proc guide {net layer via_layer x0 y0 x1 y1} {
+    set box [odb::Rect]
+    $box init $x0 $y0 $x1 $y1
+    odb::dbGuide_create $net $layer $via_layer $box 0
+}
+if {$::env(JOGS) || $::env(ROWS)} {
+    foreach item $plan {
+        lassign $item name y0 x0 x1 y1 side result
+        if {!$::env(ROWS) && [lsearch -exact -integer -index 2 -not $result $y0] < 0} {
+            continue
+        }
+        set net [$block findNet $name]
+        set attached {}
+        set replaced {}
+        foreach other [$net getGuides] {
+            set box [$other getBox]
+            if {[$box yMin] < $y1 && [$box yMax] > $y0 && [$box xMin] >= $x0 && [$box xMax] <= $x1 && \
+                    !([$other getLayer] eq $m6 && [$other getViaLayer] eq $m6)} {
+                for {set gx [$box xMin]} {$gx < [$box xMax]} {incr gx $gcell} {
+                    dict set attached $gx 1
+                }
+            }
+            if {[$other getLayer] eq $m6 && [$other getViaLayer] eq $m6 && [$box yMin] == $y0 && \
+                    [$box xMin] >= $x0 && [$box xMax] <= $x1} {
+                lappend replaced $other
+            }
+        }
+        foreach other $replaced {
+            odb::dbGuide_destroy $other
+        }
+        set previous ""
+        foreach piece $result {
+            lassign $piece px0 px1 band0 band1 t
+            if {$::env(ROWS) && $t ne ""} {
+                set rail [rail_of $t]
+                guide $net $m6 $m6 $px0 [expr {$rail - $row_height / 2 + 1}] $px1 [expr {$rail + $row_height / 2 - 1}]
+            } else {
+                guide $net $m6 $m6 $px0 $band0 $px1 $band1
+            }
+            if {$previous ne "" && $previous != $band0} {
+                guide $net $m6 $m7 $px0 $previous [expr {$px0 + $gcell}] [expr {$previous + $gcell}]
+                guide $net $m6 $m7 $px0 $band0 [expr {$px0 + $gcell}] $band1
+                guide $net $m7 $m7 $px0 [expr {min($previous, $band0)}] [expr {$px0 + $gcell}] \
+                    [expr {max($previous, $band0) + $gcell}]
+            }
+            set previous $band0
+            if {$band0 != $y0} {
+                foreach gx [dict keys $attached] {
+                    if {$gx >= $px0 && $gx < $px1} {
+                        guide $net $m6 $m6 $gx $y0 [expr {$gx + $gcell}] $y1
+                        guide $net $m6 $m7 $gx $y0 [expr {$gx + $gcell}] $y1
+                        guide $net $m6 $m7 $gx $band0 [expr {$gx + $gcell}] $band1
+                        guide $net $m7 $m7 $gx [expr {min($y0, $band0)}] [expr {$gx + $gcell}] \
+                            [expr {max($y0, $band0) + $gcell}]
+                    }
+                }
+            }
+        }
+    }
+}
+
+# gcells one row tall, centred on the rails
+# With the gcell rows 0.57 um tall, a guide cannot name a track: the router's track assignment picks any track of
+# the row, by the layer's own spacing and not the net's rule, and the rest of the router follows it between its
+# work regions. With rows 0.27 um tall from one reserved M6 track to the next, a row holds only the three tracks
+# that one rail's pads block, which are the ones the plan cleared.
+if {$::env(ROWS)} {
+    set gcell_grid [$block getGCellGrid]
+    set pattern_x [$gcell_grid getGridPatternX 0]
+    $gcell_grid resetGrid
+    $gcell_grid addGridPatternX {*}$pattern_x
+    $gcell_grid addGridPatternY [expr {$row_height / 2}] [expr {([$die yMax] - $row_height / 2) / $row_height}] \
+        $row_height
+    puts "trunk_spans: gcell rows [$gcell_grid getGridPatternY 0]"
+}
+
+# keep-outs
+# The track assignment of the detailed router spaces wires from the pads by the layer's own spacing, not by the
+# net's rule, so it puts the trunk on the tracks next to a pad as readily as on a cleared one, and the router then
+# leaves M6 at the pad. An M6 obstruction over the three tracks of every pad left in a piece's reach, for the
+# duration of the route, leaves it the cleared tracks only.
+set placed_buckets {}
+foreach item $placed {
+    lassign $item px0 px1 t
+    for {set b [expr {$px0 / $bucket_width}]} {$b <= $px1 / $bucket_width} {incr b} {
+        dict lappend placed_buckets $b $item
+    }
+}
+set keepouts {}
+set keepout_half [expr {round(0.027 * $dbu)}]
+set keepout_reach [expr {round(0.084 * $dbu)}]
+if {$::env(KEEPOUTS)} {
+    set covered {}
+    foreach item $plan {
+        foreach piece [lindex $item 6] {
+            lassign $piece px0 px1 band0 band1 t
+            if {$t eq ""} {
+                continue
+            }
+            foreach pad [pads_near [expr {$px0 - $along}] [expr {$px1 + $along}]] {
+                lassign $pad x y
+                if {[dict exists $removed "$x $y"] || [dict exists $covered "$x $y"]} {
+                    continue
+                }
+                if {$y + $across <= $band0 || $y - $across >= $band1} {
+                    continue
+                }
+                set clash 0
+                set b [expr {$x / $bucket_width}]
+                if {[dict exists $placed_buckets $b]} {
+                    foreach other [dict get $placed_buckets $b] {
+                        lassign $other ox0 ox1 ot
+                        if {$x + $along > $ox0 && $x - $along < $ox1 && abs($ot - $y) < $across} {
+                            set clash 1
+                        }
+                    }
+                }
+                if {$clash} {
+                    continue
+                }
+                dict set covered "$x $y" 1
+                lappend keepouts [odb::dbObstruction_create $block $m6 [expr {$x - $keepout_half}] \
+                    [expr {$y - $keepout_reach}] [expr {$x + $keepout_half}] [expr {$y + $keepout_reach}]]
+            }
+        }
+    }
+}
+puts "trunk_spans: [llength $keepouts] M6 keep-outs"
+
+# stacks
+set spans_removed {}
+dict for {key segment} $removed {
+    lappend spans_removed [list {*}$key [lindex $segment 0]]
+}
+source $::env(YEE_ROOT)/flow/experiments/trunk_spans_remove.tcl
+set listing [open $::env(OUT).stacks w]
+foreach stack $spans_removed {
+    puts $listing $stack
+}
+close $listing
+
+foreach net_name {VDD VSS} {
+    if {[catch {check_power_grid -net $net_name} message]} {
+        puts "trunk_spans: grid $net_name: $message"
+    }
+}
+
+if {$::env(ROUTE)} {
+    foreach name $trunk_nets {
+        assign_ndr -ndr clock_double_spacing -net $name
+    }
+    detailed_route -droute_end_iter $::env(ITER) -verbose 1 -output_drc $::env(OUT).drc.rpt
+    foreach obstruction $keepouts {
+        odb::dbObstruction_destroy $obstruction
+    }
+    write_db $::env(OUT)
+}
