@@ -214,10 +214,10 @@ timing that ``make views`` writes beside the model check (``work/yee_tile_<corne
      - 29.9
 
 The specification allows 80 ps of skew and 350 ps of insertion, so that one chip tree serves 64 equal tiles. The own
-clock check (``make check-clocks``), which counts from a BUFx2 driving the pin as the constraints assume, read 75.4
-ps of skew and 322.8 ps of insertion at SS on run 021 (run 018: 136.4 ps and 531.0 ps). On run 025 the views above
-spread the register arrivals over 75.8 ps at SS, and sign-off reads the port registers within 28.6 ps of their mean
-at SS (limit 45.5 ps); the own check had not finished on it when this was written. Take the chip's balancing from
+clock check (``make check-clocks``), which counts from a BUFx2 driving the pin as the constraints assume, reads 65.5
+ps of skew and 305.7 ps of insertion at SS on run 025, 56.4 and 247.5 ps at TT, and 52.5 and 218.0 ps at FF, so both
+are met (run 018: 136.4 ps and 531.0 ps at SS). Sign-off reads the port registers within 28.6 ps of their mean at SS
+(limit 45.5 ps). Take the chip's balancing from
 run 025's views. Every tile has the same insertion and
 each halo link joins two tiles, so the chip's tree must reach the 64 ``clk`` pins at one time within its own skew
 budget. It must clock the particle engine's and the router's port registers the mean arrival above after the tile's

@@ -115,5 +115,7 @@ power on the workload (mW)             214.9                   214.9
 Hold is met at every corner in both modes, and the setup miss shrank by a third, but the setup
 loss is still the ECO's (-109.8 ps before it, -291.0 ps after, with the same worst path as the ECO's own figure), and
 the output setup on ``fld_data`` got worse (-176.1 ps at SS through ``u_fields_buffer.g_slice[4].slice_front``),
-which this record has not yet traced. The routing classes grew with the three times larger ECO. Not run: ``make
-checks`` and ``checks-bad`` on this build had not finished when this record was written.
+which this record has not yet traced. The routing classes grew with the three times larger ECO. ``make checks`` on
+this build passes scan shift (16 chains, 25,022 flops), the four-state reset check, the clock check (skew 65.5 ps and
+insertion 305.7 ps at SS, 52.5 and 218.0 ps at FF), the SLVT share (12.1%) and the starting utilization (52.21%), and
+fails the rule check on rule (a). ``checks-bad`` had not finished when this record was written.
