@@ -118,4 +118,5 @@ the output setup on ``fld_data`` got worse (-176.1 ps at SS through ``u_fields_b
 which this record has not yet traced. The routing classes grew with the three times larger ECO. ``make checks`` on
 this build passes scan shift (16 chains, 25,022 flops), the four-state reset check, the clock check (skew 65.5 ps and
 insertion 305.7 ps at SS, 52.5 and 218.0 ps at FF), the SLVT share (12.1%) and the starting utilization (52.21%), and
-fails the rule check on rule (a). ``checks-bad`` had not finished when this record was written.
+fails the rule check on rule (a). ``checks-bad`` passes: each own check fails on its bad input. The last line of ``make signoff`` was
+``signoff: failed: views signoff-run checks``.
