@@ -156,8 +156,8 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 	-critical_nets_percentage 10
 export ENABLE_RESISTANCE_AWARE = 1
 # The flow's repair after global routing is left out. On run 013 its hold pass resized one cell every one or two
-# seconds over 5,723 endpoints, which would have taken hours; hold is repaired after the tree. Slew, capacitance and
-# setup are repaired in our own hook after global routing instead (global_route_post.tcl, run 015).
+# seconds over 5,723 endpoints, which would have taken hours. Slew, capacitance, setup and hold are repaired in our
+# own hook after global routing instead (global_route_post.tcl, runs 015 and 030).
 export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_DETAIL_ROUTE_TCL = $(YEE_SCRIPTS)/detail_route_pre.tcl
 # Detailed routing ends with its pass 2 (passes count from 0). With the stack pads off the tracks (run 016) pass 1

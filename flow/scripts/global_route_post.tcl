@@ -1,9 +1,9 @@
 # Global routing: repair with the global router's parasitics
 
 # The flow's own repair at this stage is off (SKIP_INCREMENTAL_REPAIR), since its hold pass resized about one cell a
-# second over thousands of scan endpoints (run 013). Slew, capacitance and setup are repaired here, hold was repaired
-# after the tree. Without this step the routed wires met cells sized for the placement estimate (run 014: 3,903 pins
-# over the slew limit and -448 ps at SS in sign-off).
+# second over thousands of scan endpoints (run 013). Slew, capacitance, setup and hold are repaired here. Without
+# this step the routed wires met cells sized for the placement estimate (run 014: 3,903 pins over the slew limit and
+# -448 ps at SS in sign-off).
 source $::env(YEE_ROOT)/flow/scripts/padding.tcl
 
 proc report_stage {name} {
@@ -106,6 +106,54 @@ foreach round {1 2} {
     report_stage round$round
     trunk_guides round$round
 }
+
+# hold on the guides
+# The tree stage repaired hold on the placement estimate. On the routed and extracted database of run 025, 2,595
+# endpoints were under the margin at FF, and the ECO's 1,003 hold buffers changed 4,245 routed nets, whose detours
+# cost setup. Here the buffers go in before detailed routing, which routes them with every other net.
+proc hold_short {margin} {
+    set count 0
+    foreach path [find_timing_paths -path_delay min -sort_by_slack -group_path_count 100000 -endpoint_path_count 1 \
+            -slack_max $margin] {
+        incr count
+    }
+    return $count
+}
+
+estimate_parasitics -global_routing
+set hold_margin $::env(HOLD_SLACK_MARGIN)
+puts "yee_tile: hold: [hold_short $hold_margin] endpoints under the $hold_margin ps margin before repair"
+set cells_before [llength [[ord::get_db_block] getInsts]]
+repair_timing_helper -hold
+
+# endpoints that repair_timing leaves
+# Repair gives up on the scan inputs of the APB chain, whose hold uncertainty is 120 ps (RSZ-0064). Each endpoint
+# still under the margin gets buffers in front of its pin, one at a time, while its setup slack stays above 50 ps.
+set short {}
+foreach path [find_timing_paths -path_delay min -sort_by_slack -group_path_count 100000 -endpoint_path_count 1 \
+        -slack_max $hold_margin] {
+    lappend short [get_property $path endpoint]
+}
+set delayed 0
+foreach pin $short {
+    for {set count 0} {$count < 12} {incr count} {
+        if {[get_property $pin slack_min] >= $hold_margin || [get_property $pin slack_max] < 50} {
+            break
+        }
+        incr delayed
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $pin -buffer_name grt_hold_$delayed \
+            -net_name grt_hold_net_$delayed
+    }
+}
+puts "yee_tile: hold: [expr {[llength [[ord::get_db_block] getInsts]] - $cells_before - $delayed}] cells from repair,\
+    $delayed buffers in front of [llength $short] endpoints that it left"
+global_route -start_incremental
+legalize hold
+global_route -end_incremental {*}$resistance_aware \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_hold.rpt
+report_stage hold
+trunk_guides hold
+puts "yee_tile: hold: [hold_short $hold_margin] endpoints under the $hold_margin ps margin after repair"
 
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
