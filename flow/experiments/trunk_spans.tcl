@@ -1,6 +1,9 @@
 # Trunk alone with planned M6 spans: one cleared rail per column crossing, guides that jog between bands
 # Usage: PLATFORM_DIR=... YEE_ROOT=... ODB=4_cts.odb OUT=out.odb THREADS=4 ITER=3 JOGS=0|1 KEEPOUTS=0|1 \
-#        KEEP=1|2 ROWS=0|1 ROUTE=0|1 openroad -no_init -exit flow/experiments/trunk_spans.tcl
+#        KEEP=1|2 ROWS=0|1 SECOND=0|1 COLUMNS=0|1 SIDESTEP=0|1 ALONE=0|1 ROUTE=0|1 \
+#        openroad -no_init -exit flow/experiments/trunk_spans.tcl
+# ALONE=0 keeps every net and plans on the guides already in ODB (5_1_grt.odb), as the hook before detailed routing
+# would; it is meant with ROUTE=0.
 set platform $::env(PLATFORM_DIR)
 foreach f [glob $platform/lib/NLDM/*_TT_nldm_2*.lib*] {
     if {[string match *SRAM* $f]} {
@@ -36,8 +39,10 @@ foreach net [$block getNets] {
         continue
     }
     if {$type ne "CLOCK"} {
-        odb::dbNet_destroy $net
-        incr removed_nets
+        if {$::env(ALONE)} {
+            odb::dbNet_destroy $net
+            incr removed_nets
+        }
         continue
     }
     set leaf 0
@@ -53,11 +58,17 @@ foreach net [$block getNets] {
 }
 puts "trunk_spans: removed $removed_nets signal nets, [llength $trunk_nets] trunk nets"
 
+if {$::env(SECOND)} {
+    source $::env(YEE_ROOT)/flow/experiments/trunk_spans_second.tcl
+}
+
 set_thread_count $::env(THREADS)
-set_routing_layers -signal M2-M7 -clock M6-M7
-set_global_routing_layer_adjustment M2-M5 0.10
-set_global_routing_layer_adjustment M6-M7 0.0
-global_route -verbose
+if {$::env(ALONE)} {
+    set_routing_layers -signal M2-M7 -clock M6-M7
+    set_global_routing_layer_adjustment M2-M5 0.10
+    set_global_routing_layer_adjustment M6-M7 0.0
+    global_route -verbose
+}
 
 # free M6 tracks
 set reserved {}
@@ -509,6 +520,124 @@ if {$::env(KEEPOUTS)} {
     }
 }
 puts "trunk_spans: [llength $keepouts] M6 keep-outs"
+
+# M7 keep-outs along the stack columns
+# A double-spaced trunk wire on M7 must keep 107 nm from the centre of a column of stacks, whose M7 pads are 54 nm
+# wide, so every free track between the two reserved tracks round a strap pair is too close. The detailed router
+# spaces the trunk from them by the layer's own rule and then leaves M7 at the pads. Within the trunk's M7 guides, an
+# M7 obstruction 0.2 um wide on each column keeps the trunk's vertical edges 0.15 um or more off it.
+if {$::env(COLUMNS)} {
+    set column_ys {}
+    foreach net_name {VDD VSS} {
+        foreach swire [[$block findNet $net_name] getSWires] {
+            foreach sbox [$swire getWires] {
+                if {[$sbox isVia] && [$sbox getBlockVia] ne "NULL" && \
+                        [string match via6_7_* [[$sbox getBlockVia] getName]]} {
+                    lassign [$sbox getViaXY] x y
+                    dict lappend column_ys $x $y
+                }
+            }
+        }
+    }
+    set column_xs [lsort -integer [dict keys $column_ys]]
+    set column_half [expr {round(0.100 * $dbu)}]
+    set column_reach [expr {round(0.600 * $dbu)}]
+
+    # With SIDESTEP, an M7 guide that the keep-outs leave with less than 0.25 um free gets the neighbouring gcell
+    # column as well, on the side with more room, and M6 guides at both ends to reach it. A guide over a column pair
+    # of the register files' lattice otherwise keeps one M7 track at most, beside a reserved one, and the router drops
+    # to M5 there.
+    proc free_width {x0 x1} {
+        set covered 0
+        set last $x0
+        set first [lsearch -sorted -integer -bisect $::column_xs [expr {$x0 - $::column_half}]]
+        foreach x [lrange $::column_xs [expr {max(0, $first)}] end] {
+            if {$x - $::column_half >= $x1} {
+                break
+            }
+            set low [expr {max($last, $x - $::column_half)}]
+            set high [expr {min($x1, $x + $::column_half)}]
+            if {$high > $low} {
+                incr covered [expr {$high - $low}]
+                set last $high
+            }
+        }
+        return [expr {$x1 - $x0 - $covered}]
+    }
+    set least_free [expr {round(0.250 * $dbu)}]
+    set sidesteps 0
+    if {$::env(SIDESTEP)} {
+        foreach name $trunk_nets {
+            set net [$block findNet $name]
+            set boxes {}
+            foreach guide [$net getGuides] {
+                if {[$guide getLayer] eq $m7 && [$guide getViaLayer] eq $m7} {
+                    set box [$guide getBox]
+                    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                }
+            }
+            foreach box $boxes {
+                lassign $box x0 y0 x1 y1
+                if {[free_width $x0 $x1] >= $least_free} {
+                    continue
+                }
+                set width [expr {$x1 - $x0}]
+                set best ""
+                foreach shift [list [expr {-$width}] $width] {
+                    set free [free_width [expr {$x0 + $shift}] [expr {$x1 + $shift}]]
+                    if {$x0 + $shift >= [$die xMin] && $x1 + $shift <= [$die xMax] && $free >= $least_free && \
+                            ($best eq "" || $free > [lindex $best 1])} {
+                        set best [list $shift $free]
+                    }
+                }
+                if {$best eq ""} {
+                    continue
+                }
+                set shift [lindex $best 0]
+                set nx0 [expr {$x0 + $shift}]
+                set nx1 [expr {$x1 + $shift}]
+                guide $net $m7 $m7 $nx0 $y0 $nx1 $y1
+                foreach end [list $y0 [expr {$y1 - $gcell}]] {
+                    guide $net $m6 $m7 $nx0 $end $nx1 [expr {$end + $gcell}]
+                    guide $net $m6 $m6 [expr {min($x0, $nx0)}] $end [expr {max($x1, $nx1)}] [expr {$end + $gcell}]
+                }
+                incr sidesteps
+            }
+        }
+        puts "trunk_spans: $sidesteps M7 guides given a neighbouring column"
+    }
+
+    set column_boxes {}
+    foreach name $trunk_nets {
+        foreach guide [[$block findNet $name] getGuides] {
+            if {[$guide getLayer] ne $m7} {
+                continue
+            }
+            set box [$guide getBox]
+            set first [lsearch -sorted -integer -bisect $column_xs [expr {[$box xMin] - $column_half}]]
+            foreach x [lrange $column_xs [expr {max(0, $first)}] end] {
+                if {$x - $column_half > [$box xMax]} {
+                    break
+                }
+                if {$x + $column_half < [$box xMin]} {
+                    continue
+                }
+                foreach y [dict get $column_ys $x] {
+                    if {$y > [$box yMin] - $column_reach && $y < [$box yMax] + $column_reach} {
+                        dict set column_boxes "$x [$box yMin] [$box yMax]" 1
+                        break
+                    }
+                }
+            }
+        }
+    }
+    foreach key [dict keys $column_boxes] {
+        lassign $key x y0 y1
+        lappend keepouts [odb::dbObstruction_create $block $m7 [expr {$x - $column_half}] $y0 \
+            [expr {$x + $column_half}] $y1]
+    }
+    puts "trunk_spans: [dict size $column_boxes] M7 keep-outs on [llength $column_xs] stack columns"
+}
 
 # stacks
 set spans_removed {}

@@ -1,6 +1,6 @@
 # How the routed trunk keeps to the pieces that trunk_spans.tcl planned, and where its strays lie
-# Usage: ODB=routed.odb PLAN=out.odb.plan STACKS=out.odb.stacks STRAYS=routed.odb.strays openroad -no_init -exit \
-#        flow/experiments/trunk_spans_follow.tcl
+# Usage: ODB=routed.odb PLAN=out.odb.plan STACKS=out.odb.stacks STRAYS=routed.odb.strays DRC=out.odb.drc.rpt \
+#        openroad -no_init -exit flow/experiments/trunk_spans_follow.tcl
 read_db $::env(ODB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -110,24 +110,115 @@ puts [format "follow: %d of %d planned pieces keep to their cleared rail; M6 len
 puts "follow: $crossing_followed of the $crossing pieces that cross a cleared column lie on M6 on their cleared rail\
     only"
 
-# strays (trunk_strays.tcl) inside a piece left without a clear track, or elsewhere
-set inside 0
-set outside 0
+# macros and stack columns, for the sort of the strays
+set macros {}
+set files {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "BLOCK"} {
+        lappend macros [$inst getBBox]
+    }
+    if {[[$inst getMaster] getName] eq "fakeregfile_32x46"} {
+        lappend files [$inst getBBox]
+    }
+}
+proc between_files {x y} {
+    foreach box $::files {
+        if {$y >= [$box yMin] && $y <= [$box yMax] && abs($x - ([$box xMin] + [$box xMax]) / 2) < 25 * $::dbu} {
+            return 1
+        }
+    }
+    return 0
+}
+set column_xs {}
+foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach sbox [$swire getWires] {
+            if {[$sbox isVia] && [$sbox getBlockVia] ne "NULL" && \
+                    [string match via6_7_* [[$sbox getBlockVia] getName]]} {
+                dict set column_xs [lindex [$sbox getViaXY] 0] 1
+            }
+        }
+    }
+}
+set column_xs [lsort -integer [dict keys $column_xs]]
+proc column_gap {x0 x1} {
+    set index [lsearch -sorted -integer -bisect $::column_xs $x0]
+    set nearest Inf
+    foreach x [lrange $::column_xs [expr {max(0, $index)}] [expr {$index + 1}]] {
+        set nearest [expr {min($nearest, $x < $x0 ? $x0 - $x : ($x > $x1 ? $x - $x1 : 0))}]
+    }
+    return $nearest
+}
+
+# Strays (trunk_strays.tcl), each in the first class that fits: inside a piece left without a clear track (beside a
+# register file or elsewhere), over a macro, a vertical segment within 0.2 um of a stack column, within 0.2 um of a
+# pad, or elsewhere.
+set sort {files 0 unplanned 0 macro 0 column 0 pad 0 other 0}
 set listing [open $::env(STRAYS)]
 foreach line [split [read -nonewline $listing] "\n"] {
-    lassign $line name layer sx0 sy0 sx1 sy1
-    set x [expr {round(($sx0 + $sx1) / 2 * $dbu)}]
-    set y [expr {round(($sy0 + $sy1) / 2 * $dbu)}]
-    set hit 0
+    lassign $line name layer sx0 sy0 sx1 sy1 pad_distance
+    foreach value {sx0 sy0 sx1 sy1} {
+        set $value [expr {round([set $value] * $dbu)}]
+    }
+    set x [expr {($sx0 + $sx1) / 2}]
+    set y [expr {($sy0 + $sy1) / 2}]
+    set class other
     foreach piece $unplanned {
         lassign $piece px0 px1 band0 band1
         if {$x >= $px0 - $gcell && $x <= $px1 + $gcell && $y >= $band0 - $gcell && $y < $band1 + $gcell} {
-            set hit 1
+            set class [expr {[between_files $x $y] ? "files" : "unplanned"}]
             break
         }
     }
-    incr [expr {$hit ? "inside" : "outside"}]
+    if {$class eq "other"} {
+        foreach box $macros {
+            if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+                set class macro
+                break
+            }
+        }
+    }
+    if {$class eq "other" && $sy1 - $sy0 > $sx1 - $sx0 && [column_gap $sx0 $sx1] < 0.2 * $dbu} {
+        set class column
+    }
+    if {$class eq "other" && $pad_distance < 0.2} {
+        set class pad
+    }
+    dict incr sort $class
 }
 close $listing
-puts "follow: [llength $unplanned] pieces without a clear track; sorted strays $inside within a gcell of one,\
-    $outside elsewhere"
+set beside 0
+foreach piece $unplanned {
+    lassign $piece px0 px1 band0 band1
+    incr beside [between_files [expr {($px0 + $px1) / 2}] [expr {($band0 + $band1) / 2}]]
+}
+puts "follow: [llength $unplanned] pieces without a clear track, $beside of them between register files; strays\
+    sorted: [dict get $sort files] in those between register files, [dict get $sort unplanned] in the others,\
+    [dict get $sort macro] over macros, [dict get $sort column] along stack columns, [dict get $sort pad] at\
+    other pads, [dict get $sort other] elsewhere"
+
+# router violations by type and layer, and those between a trunk net and the grid
+if {[info exists ::env(DRC)] && [file exists $::env(DRC)]} {
+    set kinds {}
+    set grid_kinds {}
+    set total 0
+    set listing [open $::env(DRC)]
+    foreach line [split [read $listing] "\n"] {
+        if {[regexp {violation type: *(.*)$} $line -> kind]} {
+            set kind [string trim $kind]
+            set sources ""
+        } elseif {[regexp {srcs: *(.*)$} $line -> sources]} {
+        } elseif {[regexp {on Layer (\S+)} $line -> layer]} {
+            incr total
+            dict incr kinds "$kind $layer"
+            if {[regexp {net:VDD\M|net:VSS\M} $sources]} {
+                dict incr grid_kinds "$kind $layer"
+            }
+        }
+    }
+    close $listing
+    puts "follow: $total router violations: [join [lmap {key count} $kinds {list $key $count}] {, }]"
+    puts "follow: with the grid: [join [lmap {key count} $grid_kinds {list $key $count}] {, }]"
+} else {
+    puts "follow: no router violation report given"
+}
