@@ -6,8 +6,9 @@ Integration notes
 see the same clock and the same port timing. The ports, beats and registers are specified in the interface
 description. This page gives what the chip must do around them.
 
-The clock figures below come from run 025, the best routed database, and its hand-off views. Other figures come from
-run 018 and its views unless a section names another run. No run is signed off (see the README). Where a figure
+The clock figures below come from run 025 and its hand-off views. Run 028, the release build, repeats the flow
+figures and own checks of run 025 figure for figure. Other figures come from run 018 and its views unless a section
+names another run. No run is signed off (see the README). Where a figure
 will move with the next database, the text says which view to take it from.
 
 Hand-off views

@@ -13,7 +13,8 @@ database: its WNS, TNS and hold are the repair's own figures on extracted parasi
 for the changed nets), and its DRC the router's count after its pass 1, where it was stopped. Runs 020 and 021 ran
 placement, the clock tree and global routing on 4 threads, and run 021 starts from run 018's clock-tree database, so
 its WNS, TNS and hold are at global routing after the repair hook and its DRC is the routing stage's count, as are
-run 023's (8 threads throughout, from an empty build folder) and run 025's (8 threads, from run 023's placement). Run 024
+run 023's and run 028's (8 threads throughout, from an empty build folder), run 025's (8 threads, from run 023's
+placement) and run 030's (global routing again from run 028's clock-tree database). Run 024
 routes the clock nets alone on run 023's clock-tree database; its DRC is the router's count after pass 3 of the
 variant with the stacks in the trunk's guides removed, run 027's that of its variant R and run 029's that of its
 variant T. Run 026 is the ECO on run 023's routed database, stopped
@@ -50,5 +51,7 @@ run  what it decided                                stage reached   WNS (ps)  TN
 025  ECO in two rounds: hold met at sign-off        GDS             0.1       0.00      -67.5      0         11,089   15,329
 026  ECO routes with full M2-M5 capacity            ECO global rt   0.4       0.00      -27.0      0         n/a      n/a
 027  trunk spans on rail rows, grid kept whole      trunk routed    n/a       n/a       n/a        0         19       n/a
+028  release run: run 025 again on a new machine    GDS             0.1       0.00      -67.5      0         11,089   15,329
 029  trunk spans: M7 keep-outs, second stacks       trunk routed    n/a       n/a       n/a        0         14       n/a
+030  hold repaired at global routing                global route    0.3       0.00      +6.5       0         n/a      15,329
 ===  =============================================  ==============  ========  ========  =========  ========  =======  ===============
