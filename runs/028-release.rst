@@ -53,7 +53,13 @@ and 52.21% starting utilization pass, and the rule check fails on rule (a).
 Sign-off
 --------
 
-``signoff run --release`` ran on the final database beside ``make signoff``'s own ``signoff run``, into a folder of
+``make signoff``'s own ``signoff run`` (``runs/028-signoff.txt``) ends in SIGNOFF OPEN: routing, DRC, LVS, slack,
+electrical and the record are open, each listed in ``signoff/pending``. Run 025 ended in SIGNOFF FAIL only because the
+record's miss was not yet listed there::
+
+    SIGNOFF OPEN yee_tile (not signed off): 23 passed; open: routing, drc, lvs, slack, electrical, record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``signoff run --release`` ran on the final database beside it, into a folder of
 its own (``runs/028-release.txt``). Under the release bars every open class counts as failed, and the verdict is::
 
     SIGNOFF FAIL yee_tile (not signed off): 23 passed; failed: routing, drc, lvs, slack, electrical, record; not applicable: frozen, antenna, rebuilt, levels, faults
@@ -63,6 +69,9 @@ setup -290.99 ps, hold +1.17 ps), and its items give run 025's counts: 1,019 sho
 setup at SS with the same worst path, output setup -176.1 ps at SS on ``fld_data``, 452 pins over the slew limit and
 3 over the capacitance limit. So the release build is run 025's, rebuilt from committed files on another machine.
 
-What failed or went unchecked: ``make views`` hands over no typical or fast Liberty, as in run 025. A detailed route
+What failed or went unchecked: ``make views`` hands over no typical or fast Liberty, as in run 025. When this record
+was written, ``make signoff`` was still in its own checks, so its closing line is not recorded here. The same checks
+run beside it on the same database (above) fail on rule (a) alone, so that line will list views, signoff-run and
+checks as failed, as run 025's did. A detailed route
 of run 030's database beside this run's views and sign-off ran the machine out of memory and was killed, and this
 run's own processes survived it. The output setup path on ``fld_data`` was not traced.
