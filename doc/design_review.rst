@@ -289,6 +289,9 @@ Physical design
        buffers stand 77 um from the pins on average and 190 um at most (run 031), and the timing model, which takes
        that wire as a lumped load, reads the hold of ``hout_data[73]`` 20.2 ps early at FF.
      - minor
-     - None yet. Moving the port buffers to their pins (run 031, outside the flow) cost 4,418 more repair buffers and
-       91 ps of output setup at placement, so the pins or the halo-out logic have to move.
+     - Moving the port buffers to their pins (run 031, outside the flow) cost 4,418 more repair buffers and 91 ps of
+       output setup at placement, so it was not taken. The pins move instead: each 64-bit slice of ``hout_data`` is
+       centred over its port multiplexers, which puts the port buffers 7.6 um from their pins on average and 41 um at
+       most, with no loss of setup at placement or global routing (run 034). A placement region for the halo-out
+       slots, the other way, left the placement unchanged. Not yet through the views.
      - the model check of ``make views`` (fails in the typical and fast hold views; listed in the open items)

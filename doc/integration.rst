@@ -122,6 +122,12 @@ has no pins. Positions are pin centres along the edge, from the abstract of run 
 The pins follow the macro pairs, so their positions move with the floorplan. The abstract of the database that the
 chip takes is the reference, and this table only shows the arrangement.
 
+Since the release build, the pin script places the ``hout_data`` pins apart from ``hout_face``: each 64-bit
+slice is centred over the logic that drives it, ``hout_data[191:128]`` at x 324.9 to 343.1, ``hout_data[255:192]``
+at x 355.9 to 374.1, ``hout_data[63:0]`` at x 410.9 to 429.1 and ``hout_data[127:64]`` at x 476.9 to 495.1 um, in
+bit order west to east (run 034's placement). ``hout_valid``, ``hout_ready`` and ``hout_face`` stay at x 288.3 to
+289.5 um. The release build has the arrangement of the table.
+
 The supply pins are the block's M9 straps, 52 for ``VDD`` and 52 for ``VSS``, each 0.12 um wide and running the
 full height of the core. Straps of one net repeat every 10.752 um, with ``VSS`` 0.256 um west of ``VDD``. Each of
 the six register files carries four more pairs of the same straps, 1.024 um apart and only as tall as the file's

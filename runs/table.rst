@@ -19,7 +19,9 @@ routes the clock nets alone on run 023's clock-tree database; its DRC is the rou
 variant with the stacks in the trunk's guides removed, run 027's that of its variant R, run 029's that of its
 variant T and run 032's that of the flow's own setting, without the rail rows. Run 026 is the ECO on run 023's routed database, stopped
 before its detailed routing: WNS, TNS and hold are its second round's estimate (the global router's for the changed
-nets, extraction for the rest), and overflow means that its incremental routing ended without congestion.
+nets, extraction for the rest), and overflow means that its incremental routing ended without congestion. Run 034
+is the pin trial of its record, from an empty build folder on 4 threads; its WNS, TNS and hold are at global
+routing after the repair hook.
 
 ===  =============================================  ==============  ========  ========  =========  ========  =======  ===============
 run  what it decided                                stage reached   WNS (ps)  TNS (ns)  hold (ps)  overflow  DRC      cell area (um2)
@@ -56,4 +58,5 @@ run  what it decided                                stage reached   WNS (ps)  TN
 030  hold repaired at global routing                global route    0.3       0.00      +6.5       0         n/a      15,329
 031  hold at global routing; ECO stopped            ECO routing     0.3       0.00      +6.5       0         11,902   15,329
 032  trunk spans in the flow, rail rows off         trunk routed    n/a       n/a       n/a        0         17       n/a
+034  halo-out pins over their drivers               global route    -7.4      -0.01     +2.9       0         n/a      n/a
 ===  =============================================  ==============  ========  ========  =========  ========  =======  ===============

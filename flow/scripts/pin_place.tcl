@@ -2,7 +2,8 @@
 
 # Each component's field slice, and for E its current slice, goes on the south edge under that component's pair,
 # field and current bit by bit. Handshakes sit at the centre of their edge, halo and APB around the clocks at the
-# north centre, scan on the west edge.
+# north centre, except the halo-out data, which sit over the logic that drives them, east of the centre. Scan is on
+# the west edge.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
@@ -97,10 +98,19 @@ set step [expr {6 * $vertical_pitch}]
 set middle {clk rst_n pclk presetn}
 set west [concat [bits hin_data 255] [bits hin_face 2] hin_valid [bits hin_ready 5] \
     [bits paddr 11] psel penable pwrite [bits pwdata 31] [bits pstrb 3] [bits pprot 2]]
-set east [concat [bits prdata 31] pready pslverr hout_valid hout_ready [bits hout_face 2] [bits hout_data 255]]
+set east [concat [bits prdata 31] pready pslverr hout_valid hout_ready [bits hout_face 2]]
 place_row $middle north [expr {$centre - 1.5 * $step}] $step
 place_row [lreverse $west] north [expr {$centre - 3.5 * $step}] [expr {-$step}]
 place_row $east north [expr {$centre + 3.5 * $step}] $step
+
+# The halo-out data follow their port multiplexers, which sit with the halo-out queues that the lanes fill along the
+# row: each 64-bit slice is centred over its multiplexers as placed in run 031 (x in um), where the pins at x = 290
+# to 364 um left their port buffers 77 um away on average and 190 um at most. Run 034 measures 7.6 and 41 um.
+set hout_slice_centres {0 420 1 486 2 334 3 365}
+foreach {slice centre_x} $hout_slice_centres {
+    place_row [bits hout_data [expr {64 * $slice + 63}] [expr {64 * $slice}]] north \
+        [expr {$centre_x - 31.5 * $step}] $step
+}
 
 # west: scan, in and out of each chain side by side
 set scan [list scan_en]
