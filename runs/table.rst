@@ -58,5 +58,6 @@ run  what it decided                                stage reached   WNS (ps)  TN
 030  hold repaired at global routing                global route    0.3       0.00      +6.5       0         n/a      15,329
 031  hold at global routing; ECO stopped            ECO routing     0.3       0.00      +6.5       0         11,902   15,329
 032  trunk spans in the flow, rail rows off         trunk routed    n/a       n/a       n/a        0         17       n/a
+033  routing to pass 5, trunk spans: ECO breaks     GDS             -464.0    -63.04    -125.8     0         3,434    n/a
 034  halo-out pins over their drivers               global route    -7.4      -0.01     +2.9       0         n/a      n/a
 ===  =============================================  ==============  ========  ========  =========  ========  =======  ===============
