@@ -630,7 +630,13 @@ if {$::env(YEE_TRUNK_COLUMNS)} {
 }
 
 # stacks out of the cleared rails
-# A stack goes from its V2 via up, with its small patches on M3 to M8. The rail and its V1 vias stay.
+# A stack goes from its V5 via (the M6 pad) up, with its small patches on M6 to M8. The rail, its V1 vias and the
+# stack's lower levels (V2 to V4, patches on M3 to M5) stay, and an M5 wire along the stack's column joins its M5
+# patch to the nearest kept stack of its net in that column, 0.54 or 1.08 um away, so that the rail is still fed
+# where its stack was. Removed down to the rail, as before, a stack at the end of a rail segment between two
+# memories left that end up to 17 um from the segment's other stack: run 033's sign-off found its worst static drop
+# (5.71% of VSS) at such an end, and every segment whose drop exceeded 2.2% had lost a stack that way. The column is
+# an M5 track that the net's own stack patches already cut every 0.54 um.
 set window [expr {round(0.1 * $dbu)}]
 set largest [expr {round(1.0 * $dbu)}]
 set stack_buckets {}
@@ -652,12 +658,12 @@ foreach net_name {VDD VSS} {
                     set via [$sbox getBlockVia]
                 }
                 set via_name [string tolower [$via getName]]
-                if {[string match *1_2* $via_name] || [string match via12* $via_name]} {
+                if {[regexp {^via([1-4])_?[2-5]} $via_name]} {
                     continue
                 }
                 lassign [$sbox getViaXY] cx cy
             } else {
-                if {[[$sbox getTechLayer] getName] ni {M3 M4 M5 M6 M7 M8}} {
+                if {[[$sbox getTechLayer] getName] ni {M6 M7 M8}} {
                     continue
                 }
                 if {[$sbox getDX] > $largest || [$sbox getDY] > $largest} {
@@ -688,8 +694,54 @@ foreach net_name {VDD VSS} {
         }
     }
 }
-utl::report "yee_tile: trunk spans: [dict size $removed] stacks removed, $shapes_removed special shapes, plan in\
-    [expr {[clock seconds] - $plan_start}] s"
+utl::report "yee_tile: trunk spans: [dict size $removed] stacks cut down to M5, $shapes_removed special shapes,\
+    plan in [expr {[clock seconds] - $plan_start}] s"
+
+# M5 bridges from each cut stack to the nearest kept stack of its net in its column, with no pad of the other net
+# between them
+set m5 [$tech findLayer M5]
+set m5_half [expr {[$m5 getWidth] / 2}]
+set column_pads {}
+foreach pad $pads {
+    lassign $pad x y net_name
+    dict lappend column_pads $x [list $y $net_name]
+}
+set bridge_reach [expr {round(2.2 * $dbu)}]
+set bridges 0
+set unbridged 0
+set longest 0
+dict for {key segment} $removed {
+    lassign $key x y
+    set net_name [lindex $segment 0]
+    set best ""
+    foreach entry [dict get $column_pads $x] {
+        lassign $entry py pnet
+        if {$pnet ne $net_name || [dict exists $removed "$x $py"] || $py == $y || abs($py - $y) > $bridge_reach} {
+            continue
+        }
+        set clear 1
+        foreach other [dict get $column_pads $x] {
+            lassign $other oy onet
+            if {$onet ne $net_name && $oy >= min($y, $py) && $oy <= max($y, $py)} {
+                set clear 0
+            }
+        }
+        if {$clear && ($best eq "" || abs($py - $y) < abs($best - $y))} {
+            set best $py
+        }
+    }
+    if {$best eq ""} {
+        incr unbridged
+        continue
+    }
+    set swire [lindex [[$block findNet $net_name] getSWires] 0]
+    odb::dbSBox_create $swire $m5 [expr {$x - $m5_half}] [expr {min($y, $best) - $m5_half}] \
+        [expr {$x + $m5_half}] [expr {max($y, $best) + $m5_half}] STRIPE
+    incr bridges
+    set longest [expr {max($longest, abs($best - $y))}]
+}
+utl::report "yee_tile: trunk spans: $bridges cut stacks bridged on M5 (longest\
+    [format %.2f [expr {double($longest) / $dbu}]] um), $unbridged without a kept stack of their net within 2.2 um"
 
 # both supplies still in one piece, with no unconnected shape
 foreach net_name {VDD VSS} {
