@@ -204,63 +204,8 @@ proc changed_nets {moved} {
     return $dirty
 }
 
-# guides against the pins' bounding box
-# A net whose guides run more than twice its half perimeter plus 20 um counts as a detour; each is listed with its
-# figures. The guide length is the sum of the long sides of its boxes, so a via box adds a little.
-proc detours {round names} {
-    global block
-    set micron [$block getDbUnitsPerMicron]
-    set rows {}
-    set total 0.0
-    foreach name $names {
-        set net [$block findNet $name]
-        if {$net eq "NULL"} {
-            continue
-        }
-        set xs {}
-        set ys {}
-        foreach iterm [$net getITerms] {
-            lassign [$iterm getAvgXY] found x y
-            if {$found} {
-                lappend xs $x
-                lappend ys $y
-            }
-        }
-        foreach bterm [$net getBTerms] {
-            foreach bpin [$bterm getBPins] {
-                set box [$bpin getBBox]
-                lappend xs [$box xCenter]
-                lappend ys [$box yCenter]
-            }
-        }
-        if {[llength $xs] < 2} {
-            continue
-        }
-        set xs [lsort -integer $xs]
-        set ys [lsort -integer $ys]
-        set span [expr {([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) / double($micron)}]
-        set length 0
-        foreach guide [$net getGuides] {
-            set box [$guide getBox]
-            incr length [expr {max([$box dx], [$box dy])}]
-        }
-        set length [expr {$length / double($micron)}]
-        set total [expr {$total + $length}]
-        if {$length > 2 * $span + 20} {
-            lappend rows [list $name [llength $xs] $span $length]
-        }
-    }
-    set output [open $::env(REPORTS_DIR)/5_4_eco_detours_$round.rpt w]
-    foreach row [lsort -real -decreasing -index 3 $rows] {
-        puts $output [format "%-60s %4d pins %8.1f um span %8.1f um of guides" {*}$row]
-    }
-    close $output
-    note [format "guides             %d changed nets, %.0f um of guides, %d detours" [llength $names] $total \
-        [llength $rows]]
-}
-
-# Parasitics for the next round: the global router's estimate for the nets routed again, the extraction for the rest.
-proc guide_parasitics {names} {
+# Parasitics for the next round: the placement estimate for the nets routed again, the extraction for the rest.
+proc changed_parasitics {names} {
     global before_spef
     set list_file $::env(RESULTS_DIR)/5_4_eco_changed_nets.txt
     set output [open $list_file w]
@@ -268,27 +213,79 @@ proc guide_parasitics {names} {
     close $output
     set kept_spef $::env(RESULTS_DIR)/5_4_eco_kept.spef
     exec python3 $::env(YEE_ROOT)/flow/scripts/spef_drop_nets.py $before_spef $list_file $kept_spef >@ stdout
-    estimate_parasitics -global_routing
+    estimate_parasitics -placement
     read_parasitics $kept_spef
 }
 
-# repair
-# The global router watches every change from here on and routes the changed nets again at the end. Its settings are
-# not kept in the database, so the layer ranges and capacities of global routing are set again.
-# Its capacity on M2 to M5 is left whole here. The margin of global routing reserves room for pin access among nets
-# that have no wires yet; here every other net is routed, and its guides already fill that margin. On run 023's routed
-# database, with the margin, the incremental router finished with congestion and gave the 1,390 changed nets 132.6 mm
-# of guides, 259 of them over 200 um (a 21 um net got 471 um); the global router's estimate then read setup at -344.9
-# ps at SS. Without the margin: no congestion, 74.7 mm, 37 over 200 um, -82.6 ps (run 026).
-source $::env(YEE_ROOT)/flow/scripts/global_route_pre.tcl
-set_global_routing_layer_adjustment M2-M5 0.0
-set resistance_aware {}
-if {[env_var_equals ENABLE_RESISTANCE_AWARE 1]} {
-    set resistance_aware -resistance_aware
+# Guides of the changed nets: one box over the net's cells and ports, two gcells wider on each side, on every routing
+# layer, with via guides between neighbouring layers and down to the pins on M1, in place of their old guides.
+# The incremental global router, which routed these nets until run 033, sees every other net's guides as demand and
+# took its changed nets round the whole row: on run 033 it gave 465 of 3,356 changed nets more than twice their half
+# perimeter plus 20 um of guides, among them hout_ready's input buffer net (117 um across, 548 um of guides) and a
+# clock leaf net (9.3 um across, 449 um). The detailed router followed them: 129 um of wire became 378 um, 13 um
+# became 275 um, and setup at SS went from -166.8 ps before the ECO to -464.0 ps after it. Within a box a changed
+# net can only run as far as its pins are apart; the detailed router finds its tracks there among the routed nets.
+# A clock net above the leaf level keeps its guides on M6 and M7 (rule (a)).
+proc box_guides {names} {
+    global block
+    set tech [ord::get_db_tech]
+    set grid [$block getGCellGrid]
+    set gcell [lindex [$grid getGridPatternX 0] 2]
+    set die [$block getDieArea]
+    set bottom [$tech findRoutingLayer 1]
+    set top [[$tech findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]
+    set count 0
+    foreach name $names {
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [$net getNonDefaultRule] ne "NULL"} {
+            continue
+        }
+        set boxes {}
+        foreach iterm [$net getITerms] {
+            lappend boxes [[$iterm getInst] getBBox]
+        }
+        foreach bterm [$net getBTerms] {
+            lappend boxes [$bterm getBBox]
+        }
+        if {[llength $boxes] < 2} {
+            continue
+        }
+        set x0 [[lindex $boxes 0] xMin]
+        set y0 [[lindex $boxes 0] yMin]
+        set x1 [[lindex $boxes 0] xMax]
+        set y1 [[lindex $boxes 0] yMax]
+        foreach box $boxes {
+            set x0 [expr {min($x0, [$box xMin])}]
+            set y0 [expr {min($y0, [$box yMin])}]
+            set x1 [expr {max($x1, [$box xMax])}]
+            set y1 [expr {max($y1, [$box yMax])}]
+        }
+        set x0 [expr {max([$die xMin], ($x0 / $gcell - 2) * $gcell)}]
+        set y0 [expr {max([$die yMin], ($y0 / $gcell - 2) * $gcell)}]
+        set x1 [expr {min([$die xMax], ($x1 / $gcell + 3) * $gcell)}]
+        set y1 [expr {min([$die yMax], ($y1 / $gcell + 3) * $gcell)}]
+        foreach guide [$net getGuides] {
+            odb::dbGuide_destroy $guide
+        }
+        set rect [odb::Rect]
+        $rect init $x0 $y0 $x1 $y1
+        odb::dbGuide_create $net $bottom [$tech findRoutingLayer 2] $rect 0
+        for {set level 2} {$level <= $top} {incr level} {
+            set layer [$tech findRoutingLayer $level]
+            odb::dbGuide_create $net $layer $layer $rect 0
+            if {$level < $top} {
+                odb::dbGuide_create $net $layer [$tech findRoutingLayer [expr {$level + 1}]] $rect 0
+            }
+        }
+        incr count
+    }
+    note "routing            box guides on $count changed nets, M1 to $::env(MAX_ROUTING_LAYER)"
 }
 
+# repair
+# rule (b) for the legalization after repair
+source $::env(YEE_ROOT)/flow/scripts/padding.tcl
 snapshot
-global_route -start_incremental -allow_congestion
 repair_design -verbose
 # Setup is repaired by sizing, pin swaps and cloning. Rebuffering stops on the routed database's guides (RSZ-0074),
 # and buffer removal crashed the resizer in its slew estimate.
@@ -322,21 +319,17 @@ note "repair             $delayed buffers in front of hold endpoints that repair
 set moved [legalize round1 [changed_cells round1]]
 set dirty [changed_nets $moved]
 set unrouted [unroute $block [dict keys $dirty]]
-global_route -end_incremental -allow_congestion {*}$resistance_aware \
-    -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 note "routing            [dict size $dirty] nets changed ($unrouted had wires)"
-detours round1 [dict keys $dirty]
 
-# second round against the new guides
-# Repair sized the first round's nets for straight wires. The incremental router still takes some of them round
-# congestion (run 026: a hold buffer's net on the APB address, 44.6 fF), so a second round repairs setup and hold
-# against their guides and the nets that it changes are routed again. It sizes and swaps pins only, and adds hold
-# buffers: repair_design and rebuffering stop here (RSZ-0074, a net whose guides from the routed database reach one
-# of its two pins). A repair that stops keeps what it changed, and the stage goes on.
-guide_parasitics [dict keys $dirty]
-figures "round1 guides"
+# second round after legalization
+# Repair sized the first round's nets where it put their cells; legalization then moved some of them, up to 10 um.
+# A second round repairs setup and hold on the placement estimate of every changed net, with the extraction for the
+# rest, and the nets that it changes are routed again. It sizes and swaps pins only, and adds hold buffers:
+# repair_design and rebuffering stopped here on guides from the routed database (RSZ-0074). A repair that stops keeps
+# what it changed, and the stage goes on.
+changed_parasitics [dict keys $dirty]
+figures "round1 placed"
 snapshot
-global_route -start_incremental -allow_congestion
 foreach {kind margin} [list -setup $::env(SETUP_SLACK_MARGIN) -hold $::env(HOLD_SLACK_MARGIN)] {
     set options [list $kind ${kind}_margin $margin -verbose]
     if {$kind eq "-setup"} {
@@ -349,13 +342,11 @@ foreach {kind margin} [list -setup $::env(SETUP_SLACK_MARGIN) -hold $::env(HOLD_
 set moved [legalize round2 [changed_cells round2]]
 set dirty2 [changed_nets $moved]
 set unrouted [unroute $block [dict keys $dirty2]]
-global_route -end_incremental -allow_congestion {*}$resistance_aware \
-    -congestion_report_file $::env(REPORTS_DIR)/congestion_eco2.rpt
 note "routing            [dict size $dirty2] nets changed ($unrouted had wires)"
 set dirty [dict merge $dirty $dirty2]
-detours round2 [dict keys $dirty]
-guide_parasitics [dict keys $dirty]
-figures "round2 guides"
+changed_parasitics [dict keys $dirty]
+figures "round2 placed"
+box_guides [dict keys $dirty]
 
 set open 0
 set unguided 0
