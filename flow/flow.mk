@@ -55,7 +55,7 @@ define flow_key
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "flow: inputs of $(notdir $(basename $@)) changed"; fi
 endef
 
-.PHONY: flow-synth flow-floorplan flow-place flow-cts flow-grt flow-route flow-eco flow-final flow-checks flow-report flow-picture flow-routed-picture check-floorplan check-floorplan-bad \
+.PHONY: flow-synth flow-floorplan flow-place flow-cts flow-grt flow-route flow-eco flow-final flow-checks flow-report flow-detours flow-picture flow-routed-picture check-floorplan check-floorplan-bad \
 	ci-flow flow-clean FORCE
 
 $(FLOW_STAMPS)/yosys.key: FORCE
@@ -179,6 +179,17 @@ flow-checks:
 # placed timing at the slow corner, worst paths, threshold-voltage mix
 flow-report:
 	$(FLOW_ORFS) run RUN_SCRIPT=$(abspath flow/scripts/report_placed.tcl) RUN_LOG_NAME_STEM=placed_report
+
+# Detours of guides and wires on the global-route, routed and ECO databases that exist (flow/scripts/detours.py)
+flow-detours:
+	@found=0; for stage in 5_1_grt:guides 5_route:wires 5_4_eco:wires; do \
+		name=$${stage%%:*}; kind=$${stage##*:}; \
+		if [ -f $(FLOW_RESULTS)/$$name.odb ]; then found=1; \
+			openroad -python -no_init -no_splash -exit flow/scripts/detours.py $(FLOW_RESULTS)/$$name.odb $$kind \
+				$(FLOW_REPORTS)/$${name}_detours.rpt | grep '^detours:' || exit 1; \
+		fi; \
+	done; \
+	if [ $$found = 0 ]; then echo "flow-detours: no global-route, routed or ECO database in $(FLOW_RESULTS)"; exit 1; fi
 
 # picture of the placed database
 flow-picture:
