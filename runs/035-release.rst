@@ -167,3 +167,7 @@ The worst setup path now starts at ``hout_ready``, whose budget leaves 459 ps in
 
 The flow's own final report puts the worst static drop (its own activity and sources, VDD) at 9.90%, against 14.09%
 on run 033's final database.
+
+The routed layout of run 035's final database (``make flow-routed-picture``):
+
+.. image:: 035-routed.png
