@@ -168,6 +168,40 @@ The worst setup path now starts at ``hout_ready``, whose budget leaves 459 ps in
 The flow's own final report puts the worst static drop (its own activity and sources, VDD) at 9.90%, against 14.09%
 on run 033's final database.
 
+Views and sign-off
+------------------
+
+``make views`` on the final database: the model check passes in all six views (slow, typical and fast, setup and
+hold), where the release build of run 028 failed the typical and fast hold views on ``hout_data[73]``; the
+``hout_data`` pins over their drivers (run 034) are the change between them. The rule report (excerpt in
+``runs/035-rules.txt``) fails rule (a) with 472 trunk segments on M1 to M5 away from the pins, most of them short M4
+and M5 jogs, and 15 trunk shapes closer than double spacing (run 028: 736 and 123); rules (b) and (c) are met.
+
+``signoff run`` (closing lines in ``runs/035-signoff.txt``) ends in SIGNOFF FAIL. IR now passes (VSS 2.07%, VDD
+1.76%; run 033: 5.71% and 3.76%) and so does the clock check (run 033: two pins over the slew limit); both are listed
+as failed only because the open items still held rows for them, which the sign-off requires to be removed, and
+they are removed with this record. Open: routing (3,661 violations in the sign-off's list), drc (13 of 16 judged
+rules break), lvs (343 shorts; run 028: 1,019), slack (setup -33.0 ps at SS on 85 endpoints in the functional mode,
+output setup -13.6 ps on five ``fld_data`` outputs; hold met at every corner, shift mode met), electrical (332 slew
+pins at SS, none over the capacitance limit) and record (run 035 beats the recorded setup of run 021 but its
+figures were not recorded). Its figures line::
+
+    setup_slack_ns=-0.032972 hold_slack_ns=0.00345 wire_length_um=1.5397e+06 power_mw=213.93 cell_area_um2=19347
+
+Run 035 is the best routed build so far on every class but routing markers. The README's table of targets and
+results still gives run 028's figures; moving the release to run 035's build, with a recorded run and the release
+sign-off, is left to the next landing. The own checks of ``make checks`` ran after these lines and are not read
+here.
+
+Next causes
+-----------
+
+* Detours at global routing: 720 nets have guides over twice their span plus 20 um; the longest leave the 14 um
+  north band through the channels between the memory pairs and come back, and 224 routed wires keep such detours.
+* The ECO's markers: box guides on all 3,616 changed nets raised the markers; box guides only for the nets whose
+  global-router guides detour, and the global router's guides for the rest, is the next trial.
+* M6 markers before the ECO sit in the strap columns between x = 237 and 313 um.
+
 The routed layout of run 035's final database (``make flow-routed-picture``):
 
 .. image:: 035-routed.png
