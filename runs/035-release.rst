@@ -190,8 +190,13 @@ figures were not recorded). Its figures line::
 
 Run 035 is the best routed build so far on every class but routing markers. The README's table of targets and
 results still gives run 028's figures; moving the release to run 035's build, with a recorded run and the release
-sign-off, is left to the next landing. The own checks of ``make checks`` ran after these lines and are not read
-here.
+sign-off, is left to the next landing.
+
+The own checks of ``make checks`` then passed on scan shift (16 chains, 25,022 flops), the four-state reset check,
+the clock check (clk skew 77.1 ps and insertion at most 320.7 ps at SS, estimates since the memories' views are
+typical only; 63.7 ps at TT, 58.9 ps at FF), the SLVT share (12.0%) and the starting utilization (52.21%), and failed
+on rule (a) as above; ``make checks-bad`` saw each check fail on its bad input. ``make signoff`` ended with
+``signoff: failed: signoff-run checks``.
 
 Next causes
 -----------
