@@ -234,8 +234,10 @@ Resets
 ------
 
 ``rst_n`` resets the core and ``presetn`` the APB bridge. Both are asynchronous and active low at the pins. Each
-passes a two-flop synchronizer on its own clock, so its clock must run while it is asserted, and it must stay low for
-at least four cycles of that clock. The chip times both as asynchronous inputs. Inside the tile, the wire from each
+passes a two-flop synchronizer on its own clock, so its clock must run while it is asserted. ``presetn`` must stay low
+for at least four ``pclk`` cycles. ``rst_n`` must stay low for at least four ``clk`` cycles plus three ``pclk`` cycles
+(16 ns at the rated clocks), because the APB bridge takes the core reset through a synchronizer of its own and must
+see it before it ends. The chip times both as asynchronous inputs. Inside the tile, the wire from each
 pin to its first synchronizer stage is held to 909 ps.
 
 .. list-table::
@@ -245,8 +247,9 @@ pin to its first synchronizer stage is held to 909 ps.
      - what it does alone
    * - ``rst_n`` low
      - every core register returns to its reset value, a run stops at once, and every ready and valid output of
-       the core side is low until the reset ends. The memories keep no defined content. An APB access during the
-       reset, and one in the first few ``pclk`` cycles after it, ends with ``pslverr`` and no effect
+       the core side is low until the reset ends. The memories keep what was last written to them, and copy 0
+       counts as the latest. An APB access that begins during the reset, after its first few ``pclk`` cycles, or
+       in the first few ``pclk`` cycles after it, ends with ``pslverr`` and no effect
    * - ``presetn`` low
      - only the APB bridge is reset. A run continues undisturbed. An access in flight is abandoned without a
        response, and the core performs a request it has already seen exactly once
@@ -412,8 +415,14 @@ Every tile is brought up the same way:
 5. Write ``STEP_COUNT`` and then START to every tile. The first START runs the halo-only pass before the first step.
 6. Poll ``STATUS`` until every tile is idle again. ``STEPS_DONE`` counts the steps.
 
+A run of the chip is ended by ``STEP_COUNT``. STOP stops one tile at its own step boundary, and the STOP writes reach
+the tiles at different moments, so a tile can start a step that its neighbours never run and then wait for their
+faces without end.
+
 To recover from a fault, write ABORT to every tile, wait for flush on every tile and an empty router, and go on from
-step 4 (or from step 3 to start again from zero fields).
+step 3. Go on from step 4, keeping the fields, only when every tile was idle at the abort. An abort in an E half step
+keeps the new B with the old E, and the ABORT writes reach the tiles at different moments, which leaves them at
+different half steps.
 
 Scan
 ----

@@ -460,13 +460,15 @@ between the clocks. ``pready`` is low until the acknowledge returns and then hig
 
    * - case
      - outcome
-   * - APB access while the core is in reset
+   * - APB access that begins while the core is in reset, from two ``clk`` cycles plus three ``pclk`` cycles after
+       ``rst_n`` falls
      - ends in its first access cycle with ``pslverr`` high and no effect
    * - APB access in the first ``pclk`` cycle after ``rst_n`` rises
      - ends at once with ``pslverr`` high and no effect while the synchronized core reset flag is still set (up to
        four ``pclk`` cycles after the core leaves reset), and completes normally after that
-   * - APB access in flight when ``rst_n`` falls
-     - ends with ``pslverr`` high. A write may or may not have taken effect
+   * - APB access in flight when ``rst_n`` falls, or begun earlier than the first row allows
+     - ends with ``pslverr`` high, and a write may or may not have taken effect. It completes normally instead when
+       the core performed it before the reset acted
    * - ``presetn`` falls during an access
      - the access is abandoned without a response. The core performs a request it has already seen, once. No access
        is performed after ``presetn`` rises until the core has acknowledged every request made before it
@@ -479,8 +481,10 @@ A core reset alone (``rst_n`` low) returns every core register to its reset valu
 every ready and valid output of the core side low until the reset ends. It starts no memory write. ``rst_n`` passes a
 two-flop synchronizer and the memory enables are registered, so the writes under way still land at the first three
 rising edges of ``clk`` with ``rst_n`` low. From the fourth such edge on, no memory is written until a command does
-so. After the reset, copy 0 of the fields and of the auxiliaries is the latest (``STATUS`` bits 9:6 are zero). A run
-cut by the reset leaves old and new words mixed, so software clears before it starts again.
+so. After the reset, copy 0 of the fields and of the auxiliaries is the latest (``STATUS`` bits 9:6 are zero). When
+copy 1 of B was the latest, Bx and By of words 0 to 31 in copy 0 hold the +z face that the last E half step or
+halo-only pass staged there. A run cut by the reset leaves old and new words mixed, so software clears before it
+starts again.
 
 The clear writes one address a cycle from 0 up, the same address in every memory. A clear cut by a core reset
 therefore leaves words 0 to k - 1 zero in every memory, with the same k in all of them, and every other word as it
