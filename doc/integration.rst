@@ -184,9 +184,10 @@ so that a chip route on a reserved track needs only the normal 0.032 um spacing 
 Clocks
 ------
 
-``clk`` (1.1 GHz) and ``pclk`` (250 MHz) are asynchronous to each other and may come from unrelated sources. Every
-port delay of the tile (360 ps to the particle engine, 450 ps to the router, 2.0 ns on APB) counts from the tile's
-own mean register arrival of that clock, not from its pin.
+``clk`` (1.1 GHz) and ``pclk`` (250 MHz) are asynchronous to each other and may come from unrelated sources. They may
+run at any ratio, each at most its rated frequency, and ``pclk`` may stop while no APB access is in flight and ``rst_n``
+is high. Every port delay of the tile (360 ps to the particle engine, 450 ps to the router, 2.0 ns on APB) counts from
+the tile's own mean register arrival of that clock, not from its pin.
 
 The views of run 025 give these figures, nominal and extracted, counted from the pins. Its typical and fast views
 fail the model check on one hold arc of ``hout_data[73]`` (20.0 and 20.2 ps pessimistic, against a bound of 20 ps),

@@ -149,14 +149,12 @@ B half step or in the halo-only pass.
      - Jz
 
 The tile holds up to seven current beats in the delivered two-lane build (eight with four lanes), and ``cur_ready`` is
-high exactly while it holds fewer than that depth. The flush state and core reset are the exceptions (section Run
+high exactly while it holds fewer than that depth, except in abort, clear, flush and core reset (section Run
 control). ``cur_ready`` comes from a register, so it gives the count after each rising edge of ``clk``. A beat counts
 from the edge at which it transfers. It stops counting at the edge at which its word leaves the buffer for the update
 lanes, which is five cycles before the edge at which the word's fields beat transfers, as long as ``fld_ready`` has
 been high throughout the run. For example, in the two-lane build with seven beats held, a fields beat that transfers
 at edge n means that ``cur_ready`` was high from edge n - 5 on, until the next beat transferred.
-
-In the flush state (Run control) beats are taken and discarded.
 
 Fields out
 ----------
@@ -337,13 +335,15 @@ The tile has five states, which ``STATUS.state`` shows.
      - the halo-only pass if one is due, then time steps, each a B half step and an E half step
    * - clear
      - 2
-     - writes zero into every word of both copies of the fields and of the PML auxiliaries (256 cycles)
+     - writes zero into every word of both copies of the fields and of the PML auxiliaries (256 cycles). As in
+       flush, ``cur_ready`` is high and current beats are discarded. Every ``hin_ready`` bit is low
    * - flush
      - 3
      - takes and discards every incoming halo and current beat
    * - abort
      - 4
-     - stops the read front, lets the words in flight finish, empties the outgoing queues
+     - stops the read front, lets the words in flight finish, empties the outgoing queues (12 cycles). As in
+       flush, ``cur_ready`` is high and current beats are discarded. Every ``hin_ready`` bit is low
 
 Commands are bits of ``CTRL``, written as one.
 
@@ -371,7 +371,8 @@ Commands are bits of ``CTRL``, written as one.
      - idle
 
 A command in any other state is ignored and sets ``ERROR.command``. When several command bits are set in one write,
-only the first in the order ABORT, CLEAR, STOP, START, RELEASE acts, and the rest set ``ERROR.command``.
+only the first set bit in the order ABORT, CLEAR, STOP, START, RELEASE is taken, as a single command would be, and
+every other set bit sets ``ERROR.command``.
 
 Beats left in the router from an abandoned run must never be taken as beats of a new one. Software therefore aborts
 (or clears) every tile, waits until every tile shows flush and the router is empty, and only then releases and starts
@@ -409,7 +410,8 @@ selects the bytes that a write changes. A write to a read-only register is ignor
      - ``STATUS``
      - RO
      - 0
-     - [2:0] state, [3] half step (0 B, 1 E), [4] halo-only pass running, [5] halo-only pass done (faces staged),
+     - [2:0] state, [3] half step (0 B, 1 E or the halo-only pass, 0 outside a run except in the first cycle of
+       abort), [4] halo-only pass running, [5] a halo-only pass has run since the last reset, clear or abort,
        [6] E latest copy, [7] B latest copy, [8] auxiliary E latest copy, [9] auxiliary B latest copy
    * - 0x00C
      - ``ERROR``
@@ -431,7 +433,8 @@ selects the bytes that a write changes. A write to a read-only register is ignor
      - RW
      - 0
      - [2:0] slab depth on the -x side, [6:4] slab depth on the +x side (0 to 4, larger values are stored as 4),
-       [8] -x side closed, [9] +x side closed
+       [8] -x side closed, [9] +x side closed. The closed bits may change only while a halo-only pass is due
+       (``STATUS[5]`` low, after a reset, clear or abort), so that the next START exchanges the x faces in that pass
    * - 0x01C
      - ``LANES``
      - RO
@@ -452,8 +455,9 @@ end of each E half step.
 APB timing and resets
 ---------------------
 
-An access takes several ``pclk`` cycles, because the request and its acknowledge each pass a two-flop synchronizer
-between the clocks. ``pready`` is low until the acknowledge returns and then high for one cycle.
+At the rated clocks an access takes five ``pclk`` cycles, the setup cycle and four with ``penable`` high, because the
+request and its acknowledge each pass a two-flop synchronizer between the clocks. ``pready`` is low until the
+acknowledge returns and then high for one cycle.
 
 .. list-table::
    :header-rows: 1
