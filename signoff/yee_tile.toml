@@ -34,11 +34,13 @@ model = ["sim/fakeregfile_32x46.v"]
 [power]
 workload = "test=workload"
 
-# The design's own bench sees only the ports. This one adds a check at every macro that no memory is written late in a
-# core reset, which the ports cannot show, so it counts for coverage and mutants but not at a release.
+# The design's own bench sees only the ports. This one adds checks that the ports cannot show, so it counts for
+# coverage and mutants but not at a release: no memory is written late in a core reset, checked at every macro, and
+# the APB response holds through a core reset, checked at the register file. The mutant runs flatten the design and
+# leave no register file to bind to, so the response check counts for coverage alone.
 [[extra_bench]]
 top = "yee_tile_tb"
-files = ["tb/yee_tile_tb.sv", "tb/yee_tile_write_check.sv"]
+files = ["tb/yee_tile_tb.sv", "tb/yee_tile_write_check.sv", "tb/yee_tile_response_check.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=core_reset +write_check", "+test=apb_reset +write_check"]
 

@@ -178,6 +178,19 @@ module yee_apb_registers_tb;
       fail("two command pulses in one cycle");
   end
 
+  // In core reset the response holds, except at the edge that swallows a pending request. The bridge may be loading
+  // it, and hears of the reset only two pclk edges later.
+  logic        response_hold = 1'b0;
+  logic [32:0] response_before;
+
+  always @(posedge clk) begin
+    if (response_hold && {response_error, response_data} !== response_before)
+      fail($sformatf("response changed in core reset with no request pending: %b %h, was %b %h", response_error,
+                     response_data, response_before[32], response_before[31:0]));
+    response_hold   = core_reset === 1'b1 && (acknowledge_toggle ^ u_registers.request_synced) === 1'b0;
+    response_before = {response_error, response_data};
+  end
+
   // pready and pslverr fall in the first cycle of the synchronized APB reset and stay low
   logic apb_reset_before = 1'b0;
 
@@ -499,6 +512,30 @@ module yee_apb_registers_tb;
     read_expect(ID, 32'h5945_4501, 1'b0);
   endtask
 
+  // A read that the core performed before its reset ends with its own data once its acknowledge reaches the bridge
+  // ahead of the core reset flag. rst_n falls at a pclk edge after the acknowledge, so the flag comes an edge later.
+  task automatic test_core_reset_after_read(input logic [11:0] address, input logic [31:0] expected,
+                                            input logic expected_error, input int wait_cycles);
+    logic [31:0] value;
+    logic        error;
+    int          waits;
+    fork
+      transfer(1'b0, address, '0, '0, value, error, waits);
+      begin
+        @(acknowledge_toggle);
+        repeat (wait_cycles) @(posedge clk);
+        @(posedge pclk);
+        rst_n = 1'b0;
+      end
+    join
+    if (error !== expected_error || (!expected_error && value !== expected))
+      fail($sformatf("read of %h performed before a core reset (%0d cycles): pslverr %b data %h, expected %b %h",
+                     address, wait_cycles, error, value, expected_error, expected));
+    wait_pclk(6);
+    rst_n = 1'b1;
+    wait_pclk(6);
+  endtask
+
   int first_after_core_reset_errors = 0;
   int first_after_core_reset_completed = 0;
 
@@ -659,6 +696,12 @@ module yee_apb_registers_tb;
 
     for (int n = 0; n < 12; n++)
       test_core_reset_in_access($urandom_range(3), n < 6 ? 1 + n : $urandom_range(60, 2));
+    for (int n = 0; n < 4; n++) begin
+      write_expect(STEP_COUNT, 32'h0000_0123, 4'b1111, 1'b0);
+      test_core_reset_after_read(STEP_COUNT, 32'h0000_0123, 1'b0, n);
+      test_core_reset_after_read(ID, 32'h5945_4501, 1'b0, n);
+      test_core_reset_after_read(unlisted[n], 32'h0, 1'b1, n);
+    end
     for (int n = 0; n < 24; n++)
       test_access_in_core_reset(n < 8 ? 500 * n : 1000 * n);
     for (int n = 0; n < 16; n++)
