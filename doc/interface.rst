@@ -471,8 +471,8 @@ acknowledge returns and then high for one cycle.
      - ends at once with ``pslverr`` high and no effect while the synchronized core reset flag is still set (up to
        four ``pclk`` cycles after the core leaves reset), and completes normally after that
    * - APB access in flight when ``rst_n`` falls, or begun earlier than the first row allows
-     - ends with ``pslverr`` high, and a write may or may not have taken effect. It completes normally instead when
-       the core performed it before the reset acted
+     - ends with ``pslverr`` high, and a write may or may not have taken effect. It completes normally instead, with
+       its own read data, when the core performed it before the reset acted
    * - ``presetn`` falls during an access
      - the access is abandoned without a response. The core performs a request it has already seen, once. No access
        is performed after ``presetn`` rises until the core has acknowledged every request made before it

@@ -380,9 +380,10 @@ reset. Datapath registers are not, and their contents are never used before a va
 A reset of one domain alone must not create or repeat an access:
 
 * In core reset the core's acknowledge follows the synchronized request instead of clearing, so a request that is
-  pending when the core leaves reset is not performed again. A core-reset flag, synchronized into the ``pclk`` domain,
-  ends every access at once with ``pslverr`` and no effect while it is set, and ends an access that was waiting with
-  ``pslverr``.
+  pending when the core leaves reset is not performed again. The held response changes in reset only when a pending
+  request is swallowed, and then to an error. Otherwise it holds, because the bridge may be taking it just as the
+  reset arrives. A core-reset flag, synchronized into the ``pclk`` domain, ends every access at once with ``pslverr``
+  and no effect while it is set, and ends an access that was waiting with ``pslverr``.
 * In APB reset the request toggle and the held payload keep their values while the core runs, and clear only while the
   core is in reset too. After the APB reset the bridge starts no access until the acknowledge equals the request.
 * With both in reset, both toggles return to zero.

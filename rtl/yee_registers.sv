@@ -201,12 +201,15 @@ module yee_registers #(
   end
 
   // handshake and response
-  // The error response resets to one, so a request that a core reset swallows ends with pslverr.
+  // In reset the response changes only at the edge that swallows a pending request, so that request ends with
+  // pslverr. Otherwise it holds, because the bridge may be loading it and hears of the reset two pclk edges late.
   always_ff @(posedge clk) begin
     if (reset) begin
       acknowledge_toggle <= request_synced;
-      response_data      <= '0;
-      response_error     <= 1'b1;
+      if (perform) begin
+        response_data  <= '0;
+        response_error <= 1'b1;
+      end
     end else if (perform) begin
       acknowledge_toggle <= !acknowledge_toggle;
       response_data      <= held_write || !known ? 32'd0 : read_value;

@@ -191,6 +191,14 @@ module yee_apb_registers_tb;
     response_before = {response_error, response_data};
   end
 
+  // accesses performed out of reset, counted at the edge that performs them
+  int performed_out_of_reset = 0;
+
+  always @(posedge clk) begin
+    if (core_reset === 1'b0 && u_registers.perform === 1'b1)
+      performed_out_of_reset++;
+  end
+
   // pready and pslverr fall in the first cycle of the synchronized APB reset and stay low
   logic apb_reset_before = 1'b0;
 
@@ -306,9 +314,8 @@ module yee_apb_registers_tb;
     presetn = 1'b1;
     wait_pclk(4);
     if ($isunknown({pready, pslverr, prdata, request_toggle, held_write, held_address, held_strobe,
-                    acknowledge_toggle, response_error, response_data, start, stop, abort, clear,
-                    release_run, step_count, depth_minus, depth_plus, closed_minus, closed_plus,
-                    coefficients}))
+                    acknowledge_toggle, start, stop, abort, clear, release_run, step_count, depth_minus,
+                    depth_plus, closed_minus, closed_plus, coefficients}))
       fail("control output unknown after reset");
   endtask
 
@@ -480,10 +487,12 @@ module yee_apb_registers_tb;
     int          waits;
     logic [4:0][31:0] expected;
     int          performed_before;
+    int          performed_in_access;
 
     state = 3'd0;
     write_expect(STEP_COUNT, 32'h0000_5555, 4'b1111, 1'b0);
     expected = pulses;
+    performed_in_access = performed_out_of_reset;
     fork
       transfer(1'b1, CTRL, 32'h1, 4'b0001, value, error, waits);
       begin
@@ -494,8 +503,12 @@ module yee_apb_registers_tb;
         rst_n = 1'b1;
       end
     join
-    if (error !== 1'b1)
-      fail($sformatf("access in flight at a core reset (delay %0d) ended without pslverr", delay));
+    performed_in_access = performed_out_of_reset - performed_in_access;
+    if (error !== 1'b1 && performed_in_access == 0)
+      fail($sformatf("access that the core did not perform before its reset (delay %0d) ended without pslverr",
+                     delay));
+    if (error === 1'b0 && pulses[0] != expected[0] + 1)
+      fail("START that ended normally at a core reset did not pulse");
     wait (rst_n === 1'b1);
     performed_before = performed;
     wait_pclk(12);
