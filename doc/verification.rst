@@ -93,10 +93,24 @@ cannot pass. The extra bench is set up in ``signoff/yee_tile.toml`` and runs ``c
 design rules of ``signoff`` keep ``bind`` out of the design's own bench, which sees only the ports. The extra bench
 therefore counts for coverage and mutants, but not at a release.
 
+The same extra bench binds ``tb/yee_tile_response_check.sv`` to the register file. The bridge takes
+``response_data`` and ``response_error`` two ``pclk`` edges after the acknowledge toggle, and hears of a core reset
+two ``pclk`` edges after the core does. A response that changes in reset can therefore be taken while it changes,
+which RTL simulation cannot show, because a flop there has no setup window. The checker fails any change of the
+response at a ``clk`` edge in core reset while the acknowledge equals the synchronized request. Only the edge that
+swallows a pending request, which also toggles the acknowledge, may change it. ``core_reset`` resets the core just
+after it has performed a ``STATUS`` read, and ``apb_reset`` just after a write. A third run of ``core_reset``, with a
+``clk`` period of 0.9 ns, moves the reset onto the edge at which that read is still pending, so the reset swallows
+it. Whether that happens depends only on the phase of the two clocks, so this run gives ``+response_swallow`` and
+fails unless some request is swallowed. The mutant runs flatten the design and leave no register file to bind to,
+so this checker counts for coverage alone.
+
 The periphery modules also have unit benches (``tests/unit``), run in Icarus and Verilator: the memory wrappers
 (write, overwrite, read back), the clock gate and synchronizer, the update lane against a reference function on
 random operands, and the APB bridge with the register file through each reset alone, both together, and an access
-in the first cycle after each.
+in the first cycle after each. That bench also holds the response check above, and it requires a read that the
+core performed just before a core reset, with its acknowledge a ``pclk`` edge ahead of the reset flag, to end with
+its own data.
 
 Results
 -------

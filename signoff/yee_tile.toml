@@ -42,7 +42,9 @@ workload = "test=workload"
 top = "yee_tile_tb"
 files = ["tb/yee_tile_tb.sv", "tb/yee_tile_write_check.sv", "tb/yee_tile_response_check.sv"]
 timescale = "1ns/1ps"
-plusargs = ["+test=core_reset +write_check", "+test=apb_reset +write_check"]
+# At 0.9 ns the core reset of core_reset lands while its STATUS read is still pending, and swallows it
+plusargs = ["+test=core_reset +write_check", "+test=apb_reset +write_check",
+            "+test=core_reset +period_ns=0.9 +response_swallow"]
 
 # scan is stitched by the flow
 [[inserted]]

@@ -13,6 +13,7 @@ module yee_tile_response_check (
   // the edge that toggles the acknowledge.
   logic        hold = 1'b0;
   logic [32:0] held;
+  int          swallowed = 0;
 
   always @(posedge clock) begin
     if (hold && {response_error, response_data} !== held)
@@ -20,6 +21,14 @@ module yee_tile_response_check (
                                  response_error, response_data, held[32], held[31:0]));
     hold = reset === 1'b1 && (acknowledge_toggle ^ request_synced) === 1'b0;
     held = {response_error, response_data};
+    if (reset === 1'b1 && (acknowledge_toggle ^ request_synced) === 1'b1) swallowed++;
+  end
+
+  // Whether a core reset swallows a request depends on the phase of the two clocks, so a run that is meant to reach
+  // that case says so with +response_swallow and fails without it.
+  final begin
+    if ($test$plusargs("response_swallow") && swallowed == 0)
+      yee_tile_tb.fail($sformatf("%m: no request was swallowed by a core reset"));
   end
 
 endmodule
