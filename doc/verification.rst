@@ -115,9 +115,10 @@ its own data.
 Results
 -------
 
-Figures are from commit ce6f282 through ``signoff run --only lock,design,bench,coverage,mutants``, which CI also
+Figures are from commit 5a0af46 through ``signoff run --only lock,design,bench,coverage,mutants``, which CI also
 runs. The checks added since the last synthesis have not run on a synthesized netlist (gatesim). The write check has
-run on the flattened netlist of the mutant runs only, because gatesim does not run an extra bench.
+run on the flattened netlist of the mutant runs only, because gatesim does not run an extra bench, and the response
+check on the RTL only.
 
 .. list-table::
    :header-rows: 1
@@ -125,10 +126,10 @@ run on the flattened netlist of the mutant runs only, because gatesim does not r
    * - check
      - result
    * - bench
-     - 12 runs pass, and the 2 runs of the extra bench; 1,056 cycles a step at two lanes (limit 1,112)
+     - 12 runs pass, and the 3 runs of the extra bench; 1,056 cycles a step at two lanes (limit 1,112)
    * - coverage
-     - 99.9% of lines (903 of 904) and 99.3% of branches (436 of 439), with no exclusion, the same with or without
-       the extra bench
+     - 99.9% of lines (904 of 905) and 99.3% of branches (438 of 441), with no exclusion. The design's own bench
+       alone reaches 99.6% and 99.1%, because in none of its runs does a core reset swallow a request
    * - mutants
      - 29 of 30 caught over all modules (one more set aside by the tool), 20 of 20 in control logic. The design's
        own bench alone catches 29 of 30 and 19 of 20
@@ -203,9 +204,11 @@ fourth edge.
 Every bench check was seen to fail on its fault. ``make bench-bad`` applies each patch in ``tests/cases`` to a copy
 of the RTL and requires its run to fail: ``current_ready_late.patch`` is the ``!discarding`` mutant,
 ``field_write_in_reset.patch`` is mutant 2, and ``unread_write_in_reset.patch`` drops the reset of the write enable
-of ``u_ram_bx1`` (Bx, copy 1), whose extra write is never read either. On that last case every check of the design's
-own bench passes, and only the write check fails. It builds one bench for each case, about a quarter of an hour
-each, so it stays outside CI. Its first lines of each failure:
+of ``u_ram_bx1`` (Bx, copy 1), whose extra write is never read either. On that case every check of the design's
+own bench passes, and only the write check fails. The same holds for the response check and
+``response_change_in_reset.patch``, which lets the register file set the error response at every edge of a core
+reset again. It builds one bench for each case, about a quarter of an hour each, so it stays outside CI. Its first
+lines of each failure:
 
 ::
 
@@ -215,6 +218,9 @@ each, so it stays outside CI. Its first lines of each failure:
    bench-bad field_write_in_reset: failed as it must
    BENCH FAIL at 6368000: yee_tile_tb.dut.u_ram_bx1.u_macro.u_write_check: memory written at edge 4 of a core reset or after it with no command since
    bench-bad unread_write_in_reset: failed as it must
+   BENCH FAIL at 1000: yee_tile_tb.dut.u_registers.u_response_check: response changed in core reset with no request pending: 1 00000000, was 0 00000000
+   BENCH FAIL at 2843000: yee_tile_tb.dut.u_registers.u_response_check: response changed in core reset with no request pending: 1 00000000, was 0 00000169
+   bench-bad response_change_in_reset: failed as it must
 
 The count of bound checkers was seen to fail on the design's own bench, run with ``+write_check`` but without the
 checker file:
@@ -261,15 +267,23 @@ first failed assertion.
    [832000] %Error: yee_halo_out.sv:246: Assertion failed in yee_tile_tb.dut.u_halo_out.halo_valid_slot: yee_halo_out: hout_valid out of step with the slot at the port
    [791000] %Error: yee_queue.sv:149: Assertion failed in yee_tile_tb.dut.u_current_buffer.u_queue.capture_into_full: yee_queue: capture into an entry that holds a beat
 
-All seven cases were run by target name on the current RTL and bench. ``current_ready_late.patch`` no longer applied
-once the current buffer gained its port registers, so it now makes the same fault in ``held_next``, which counts a
-beat popped in this cycle only while discarding.
+The first seven cases were run by target name on the RTL and bench of commit e998104, and
+``response_change_in_reset`` alone on those of commit 5a0af46. ``current_ready_late.patch`` no longer applied once
+the current buffer gained its port registers, so it now makes the same fault in ``held_next``, which counts a beat
+popped in this cycle only while discarding.
 
 Known weaknesses:
 
 * The write check lives in an extra bench, so at a release, which counts the design's own bench alone, mutant 99
   counts as a survivor again (19 of 20 in control logic).
 * Gatesim does not run the extra bench, so the write check has not run on the synthesized or the final netlist.
+* The response check binds only in the RTL runs. A mutant that lets the response change in reset again would
+  survive, because the ports show it only through the setup window of the bridge's flops. The unit bench of the
+  bridge and register file catches it, but unit benches do not count for mutants.
+* The swallow run relies on the phase of ``clk`` and ``pclk`` at the ``STATUS`` read of ``core_reset``. A change in
+  the timing of the bench or the RTL before that read can move it, and ``+response_swallow`` then fails the run
+  until another period is chosen.
+
 The mutant in which the face count of ``u_halo_in`` takes a beat of any face as its own used to survive. At the
 ports, the last plane of an E sweep loses a cycle now and then while x beats land, as if the +z face were still being
 staged. That cost only 5 cycles a step, well inside the budget, so no run failed until the pace check above was

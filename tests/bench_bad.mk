@@ -2,7 +2,7 @@
 # run must not pass. It must end in BENCH FAIL, or fail the RTL assertion that the case names.
 BAD_BUILD ?= build/bench_bad
 BAD_CASES := current_ready_late field_write_in_reset unread_write_in_reset fields_buffer_short fields_valid_held \
-	halo_valid_held current_room_late
+	halo_valid_held current_room_late response_change_in_reset
 
 # the fault, and the run that must see it
 current_ready_late_RUN := +test=workload
@@ -12,6 +12,7 @@ fields_buffer_short_RUN := +test=port_stalls +seed=1
 fields_valid_held_RUN := +test=workload
 halo_valid_held_RUN := +test=workload
 current_room_late_RUN := +test=workload
+response_change_in_reset_RUN := +test=core_reset
 
 # what the log must show, where it is an RTL assertion and not the bench
 fields_buffer_short_SEEN := Assertion failed in .*fields_overflow
@@ -21,6 +22,7 @@ current_room_late_SEEN := Assertion failed in .*capture_into_full
 
 # checks that only the extra bench holds
 unread_write_in_reset_FILES := tb/yee_tile_write_check.sv
+response_change_in_reset_FILES := tb/yee_tile_response_check.sv
 
 BAD_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 BAD_MODELS := sim/fakeram_256x128.v sim/fakeregfile_32x46.v sim/ICGx1_ASAP7_75t_R.v
@@ -29,7 +31,8 @@ BAD_MODELS := sim/fakeram_256x128.v sim/fakeregfile_32x46.v sim/ICGx1_ASAP7_75t_
 
 bench-bad: $(BAD_CASES:%=$(BAD_BUILD)/%.failed)
 
-$(BAD_BUILD)/%.failed: tests/cases/%.patch tb/yee_tile_tb.sv tb/yee_tile_write_check.sv $(BAD_MODELS)
+$(BAD_BUILD)/%.failed: tests/cases/%.patch tb/yee_tile_tb.sv tb/yee_tile_write_check.sv tb/yee_tile_response_check.sv \
+		$(BAD_MODELS)
 	rm -rf $(BAD_BUILD)/$* $@
 	mkdir -p $(BAD_BUILD)/$*
 	cp -r rtl $(BAD_BUILD)/$*/rtl
