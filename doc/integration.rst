@@ -141,8 +141,9 @@ Reserved tracks
 ---------------
 
 One track in four on M6 and M7 stays free of block wiring over the whole outline, for the chip's own routes (rule
-(c) of the specification). The block marks each such track with a routing obstruction one wire wide across the die,
-and ``views_abstract.tcl`` lists them from those obstructions in ``yee_tile_reserved.txt``. Its lines for run 014:
+(c) of the specification). The reserved tracks are every fourth track of the kit's own M6 and M7 grids, counted from
+the first. The block marks each with a routing obstruction one wire wide across the die, and ``views_abstract.tcl``
+lists them from those obstructions in ``yee_tile_reserved.txt``. The floorplan stage of run 037 reserved these:
 
 .. list-table::
    :header-rows: 1
@@ -156,30 +157,26 @@ and ``views_abstract.tcl`` lists them from those obstructions in ``yee_tile_rese
      - spacing (um)
    * - M6
      - horizontal
-     - 0.135
-     - 0.270
-     - 514
+     - 0.016
+     - 0.256
+     - 542 of 2,168
      - 0.032
      - 0.032
    * - M7
      - vertical
      - 0.016
      - 0.256
-     - 2,169
+     - 2,169 of 8,674
      - 0.032
      - 0.032
 
-Positions count from the block's origin. On M6 the block uses four tracks in every 0.27 um row instead of the kit's
-plain 0.064 um pitch, and reserves one of the four. That M6 pattern, and so the first M6 line above, is about to
-change. When it does, take the figures from ``yee_tile_reserved.txt`` of the new database and replace this table
-with its lines. The row pattern is set in ``flow/scripts/tracks.tcl`` and the reserved track of each row in
-``flow/scripts/reserved_tracks.tcl``, and the rule report (``scripts/check_rules.tcl``) derives the same tracks on
-its own. The abstract's check reads the list, not this page.
-
-A reserved track is usable only where the chip's own track grid passes through it. The kit's default M6 grid does
-not, so the chip must use the block's row-based M6 grid over the tile and place the block with its origin on the
-0.064 um M7 pitch. The abstract gives the obstruction strips between reserved tracks a design-rule width of one wire,
-so that a chip route on a reserved track needs only the normal 0.032 um spacing to them.
+Positions count from the block's origin. A chip route on the kit's grids can use every reserved track when the block
+is placed with its origin on the 0.064 um pitch of both layers. The rail rows are 0.27 um tall, so the supply via
+stacks step on M5 from their rail or memory pin to the nearest M6 track that is not reserved (at most 0.096 um away),
+and each stack pad then blocks only that track. The rule report (``scripts/check_rules.tcl``) and the floorplan check
+take the reserved tracks from the kit's own track definitions rather than from the database. The abstract's check
+reads the list, not this page. The abstract gives the obstruction strips between reserved tracks a design-rule width
+of one wire, so that a chip route on a reserved track needs only the normal 0.032 um spacing to them.
 
 Clocks
 ------

@@ -440,4 +440,5 @@ comes straight from a port.
 
 The grid
 has M1 and M2 rails, M8 and M9 straps over the whole outline and via stacks to the rails and to the macros' M4 pins, off
-the reserved tracks. One track in four on M6 and M7 stays free of block wiring.
+the reserved tracks. Each stack steps on M5 to the nearest free track of the kit's M6 grid. One track in four on M6
+and M7 stays free of block wiring.

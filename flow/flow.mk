@@ -20,8 +20,7 @@ FLOW_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	YEE_DESIGN=$(abspath $(FLOW_DESIGN)) \
 	WORK_HOME=$(abspath $(FLOW_BUILD)) \
 	NUM_CORES=$(FLOW_THREADS) \
-	DONT_USE_CELLS='$(FLOW_DONT_USE)' \
-	MAKE_TRACKS=$(abspath flow/scripts/tracks.tcl)
+	DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
 FLOW_RTL = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
 	$(FLOW_DESIGN) 2>/dev/null)
@@ -76,7 +75,7 @@ $(FLOW_STAMPS)/synth.done: $(FLOW_STAMPS)/synth.key
 	touch $@
 
 $(FLOW_STAMPS)/floorplan.key: FORCE | $(FLOW_STAMPS)/synth.done
-	$(call flow_key,$(FLOW_RESULTS)/1_synth.odb flow/constraints/yee_tile_func.sdc flow/scripts/tracks.tcl \
+	$(call flow_key,$(FLOW_RESULTS)/1_synth.odb flow/constraints/yee_tile_func.sdc \
 		flow/scripts/floorplan.tcl flow/scripts/scan_replace.tcl,$(FLOW_MACRO_VARS) $(FLOW_PLACE_VARS))
 
 $(FLOW_STAMPS)/floorplan.done: $(FLOW_STAMPS)/floorplan.key
@@ -222,21 +221,25 @@ flow-routed-picture:
 	klayout -zz -rd gds=$(FLOW_RESULTS)/6_final.gds -rd lyp=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp \
 		-rd png=$(FLOW_BUILD)/6_final.png -r flow/scripts/routed_picture.py
 
+# the floorplan check reads the reserved tracks from the kit's own track grids
+FLOW_CHECK_ENV = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 YEE_ROOT=$(CURDIR)
+
 check-floorplan:
-	CHECK_ODB=$(FLOW_RESULTS)/3_place.odb CHECK_CONFIG=flow/config.mk \
+	CHECK_ODB=$(FLOW_RESULTS)/3_place.odb CHECK_CONFIG=flow/config.mk $(FLOW_CHECK_ENV) \
 		openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
 ci-flow: flow-place
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) flow-checks check-floorplan
 
-# the check must fail on a memory flipped in y and a field pin on the north edge
+# the check must fail on a memory flipped in y, a field pin on the north edge and a reserved M6 track off the kit's grid
 check-floorplan-bad:
 	CHECK_ODB=$(FLOW_RESULTS)/3_place.odb BAD_ODB=$(FLOW_BUILD)/bad_floorplan.odb \
 		openroad -no_init -no_splash -exit tests/cases/floorplan_flipped.tcl
-	! CHECK_ODB=$(FLOW_BUILD)/bad_floorplan.odb CHECK_CONFIG=flow/config.mk \
+	! CHECK_ODB=$(FLOW_BUILD)/bad_floorplan.odb CHECK_CONFIG=flow/config.mk $(FLOW_CHECK_ENV) \
 		openroad -no_init -no_splash -exit scripts/check_floorplan.tcl > $(FLOW_BUILD)/bad_floorplan.log 2>&1
 	grep -q 'FAIL pair ex is MX' $(FLOW_BUILD)/bad_floorplan.log
 	grep -q 'FAIL port fld_data\[0\] is on the north edge' $(FLOW_BUILD)/bad_floorplan.log
+	grep -q 'FAIL M6: 1 of the 542 reserved kit tracks have no obstruction across the die' $(FLOW_BUILD)/bad_floorplan.log
 
 flow-clean:
 	rm -rf $(FLOW_BUILD)

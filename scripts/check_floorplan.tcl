@@ -312,8 +312,9 @@ if {$rule eq "NULL"} {
 }
 
 # supply shapes: rails on M1 and M2, straps on M8 and M9, only via stacks in between
-# pdngen stores the landing pads of a stack as short wires, so a shape on M3 to M7 is taken as a strap only when it
-# runs longer than 1 um.
+# pdngen stores the landing pads of a stack as short wires, and the grid joins a stack cut under the M8 mesh to the
+# nearest whole stack of its column, one or two rails of its net away, by an M7 bridge (power_grid_post.tcl). So a
+# shape on M3 to M7 is taken as a strap only when it runs longer than 1.2 um.
 proc via_shapes {sbox} {
     set via [$sbox getTechVia]
     if {$via eq "NULL"} {
@@ -348,7 +349,7 @@ foreach net [$block getNets] {
             set layer [[$sbox getTechLayer] getName]
             lappend supply_shapes [list [$net getName] $layer [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
             set length [expr {max([$sbox xMax] - [$sbox xMin], [$sbox yMax] - [$sbox yMin])}]
-            if {$layer ni {M1 M2 M8 M9} && $length > $dbu} {
+            if {$layer ni {M1 M2 M8 M9} && $length > 1.2 * $dbu} {
                 if {[incr stray] <= 5} {
                     fail "$layer strap of [$net getName] at [um [$sbox xMin]] [um [$sbox yMin]]"
                 }
@@ -360,28 +361,48 @@ if {$stray > 5} {
     fail "$stray supply straps in all on M3 to M7"
 }
 
-# reserved tracks: obstructions on one track in four of M6 and M7, and no supply shape on them
+# reserved tracks: every fourth track of the kit's own M6 and M7 grids, from the first, each under an obstruction
+# across the die, and no supply shape on them
 # The tracks go into buckets of 1 um across their width, so each shape is compared with the few tracks near it.
+source $::env(YEE_ROOT)/scripts/kit_tracks.tcl
 set reserved {}
-set counts {M6 0 M7 0}
-foreach obstruction [$block getObstructions] {
-    set box [$obstruction getBBox]
-    set layer [[$box getTechLayer] getName]
-    if {$layer ni {M6 M7}} {
+foreach layer {M6 M7} {
+    set tracks [kit_tracks $block $layer]
+    if {![llength $tracks]} {
+        fail "the kit defines no $layer tracks"
         continue
     }
-    dict incr counts $layer
-    set low [expr {$layer eq "M6" ? [$box yMin] : [$box xMin]}]
-    set high [expr {$layer eq "M6" ? [$box yMax] : [$box xMax]}]
-    for {set bucket [expr {$low / $dbu}]} {$bucket <= $high / $dbu} {incr bucket} {
-        dict lappend reserved "$layer,$bucket" [list $low $high]
+    set half [expr {[[[ord::get_db_tech] findLayer $layer] getWidth] / 2}]
+    set centres {}
+    for {set i 0} {$i < [llength $tracks]} {incr i 4} {
+        set centre [lindex $tracks $i]
+        dict set centres $centre 0
+        for {set bucket [expr {($centre - $half) / $dbu}]} {$bucket <= ($centre + $half) / $dbu} {incr bucket} {
+            dict lappend reserved "$layer,$bucket" [list [expr {$centre - $half}] [expr {$centre + $half}]]
+        }
     }
-}
-foreach layer {M6 M7} {
-    set grid [$block findTrackGrid [[ord::get_db_tech] findLayer $layer]]
-    set tracks [expr {$layer eq "M6" ? [llength [$grid getGridY]] : [llength [$grid getGridX]]}]
-    if {[dict get $counts $layer] < $tracks / 4} {
-        fail "$layer: [dict get $counts $layer] reserved tracks of $tracks, fewer than one in four"
+    foreach obstruction [$block getObstructions] {
+        set box [$obstruction getBBox]
+        if {[[$box getTechLayer] getName] ne $layer} {
+            continue
+        }
+        if {$layer eq "M6" && [$box xMin] <= [$die xMin] && [$box xMax] >= [$die xMax]} {
+            set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+        } elseif {$layer eq "M7" && [$box yMin] <= [$die yMin] && [$box yMax] >= [$die yMax]} {
+            set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+        } else {
+            continue
+        }
+        if {[dict exists $centres $centre]} {
+            dict set centres $centre 1
+        }
+    }
+    set marked [llength [lsearch -all -exact [dict values $centres] 1]]
+    puts [format "%s: %d of the kit's %d tracks reserved, %d of them under an obstruction across the die" $layer \
+        [dict size $centres] [llength $tracks] $marked]
+    if {$marked < [dict size $centres]} {
+        fail "$layer: [expr {[dict size $centres] - $marked}] of the [dict size $centres] reserved kit tracks have no\
+            obstruction across the die"
     }
 }
 set covered 0

@@ -158,27 +158,22 @@ foreach net $trunks {
     }
 }
 
-# reserved tracks, as in reserved_tracks.tcl: on M6 the middle one of the three tracks between rails in each 0.27 um
-# row, on M7 every fourth track from the first
+# reserved tracks: every fourth track of the kit's own M6 and M7 grids, from the first, which are the grids that the
+# chip routes on. They come from the installed kit rather than the database, so that a block that draws its own
+# tracks cannot move the reserved ones with them.
+source $::env(YEE_ROOT)/scripts/kit_tracks.tcl
+set die [$block getDieArea]
 set reserved {}
 set track_counts {}
 foreach layer_name {M6 M7} {
-    set grid [$block findTrackGrid [$tech findLayer $layer_name]]
-    if {$grid eq "NULL"} {
-        dict set reserved $layer_name {}
-        dict set track_counts $layer_name 0
-        continue
+    set all [kit_tracks $block $layer_name]
+    if {![llength $all]} {
+        puts "  FAIL the kit defines no $layer_name tracks"
+        set cannot_run 1
     }
-    if {$layer_name eq "M6"} {
-        set all [lsort -integer -unique [$grid getGridY]]
-        set row_height [expr {round(0.270 * $dbu)}]
-        set centres [lmap y $all {expr {($y % $row_height) == round(0.135 * $dbu) ? $y : [continue]}}]
-    } else {
-        set all [lsort -integer -unique [$grid getGridX]]
-        set centres {}
-        for {set i 0} {$i < [llength $all]} {incr i 4} {
-            lappend centres [lindex $all $i]
-        }
+    set centres {}
+    for {set i 0} {$i < [llength $all]} {incr i 4} {
+        lappend centres [lindex $all $i]
     }
     dict set reserved $layer_name $centres
     dict set track_counts $layer_name [llength $all]
@@ -554,7 +549,6 @@ set rule_b [expr {$failures - $rule_a}]
 puts "\nRule (c): one track in four on M6 and M7 free of block shapes across the outline"
 
 # Each reserved track needs its obstruction over the whole die, which marks it in the abstract.
-set die [$block getDieArea]
 foreach layer_name {M6 M7} {
     set centres [dict get $reserved $layer_name]
     set marked 0
@@ -582,14 +576,23 @@ foreach layer_name {M6 M7} {
 }
 
 # every signal wire, via, special wire and pin on M6 and M7, held against the reserved tracks in the pass above
-foreach hit [lrange $blocked 0 9] {
+# the first ten of each layer
+set listed {M6 0 M7 0}
+set covered {}
+foreach hit $blocked {
     lassign $hit layer centre item
     lassign $item name kind x0 y0 x1 y1
-    fail [format "%s of %s on reserved %s track at %s um, shape (%s, %s) to (%s, %s)" $kind $name $layer \
-        [um $centre] [um $x0] [um $y0] [um $x1] [um $y1]]
+    dict set covered "$layer $centre" 1
+    if {[dict incr listed $layer] <= 10} {
+        fail [format "%s of %s on reserved %s track at %s um, shape (%s, %s) to (%s, %s)" $kind $name $layer \
+            [um $centre] [um $x0] [um $y0] [um $x1] [um $y1]]
+    }
 }
-if {[llength $blocked] > 10} {
-    fail "[llength $blocked] shapes in all lie on reserved tracks"
+foreach layer_name {M6 M7} {
+    if {[dict get $listed $layer_name] > 10} {
+        set tracks [llength [lsearch -all -glob [dict keys $covered] "$layer_name *"]]
+        fail "[dict get $listed $layer_name] $layer_name shapes in all lie on $tracks of the reserved tracks"
+    }
 }
 set checked {}
 foreach key [lsort [dict keys $shape_counts]] {
@@ -604,7 +607,7 @@ foreach {rule count} [list (a) $rule_a (b) $rule_b (c) $rule_c] {
     puts "rule $rule: [expr {$count ? "FAIL, $count findings" : "met"}]"
 }
 if {$cannot_run} {
-    puts "check_rules: cannot run on a database without routing"
+    puts "check_rules: cannot run"
     exit 1
 }
 if {$failures} {

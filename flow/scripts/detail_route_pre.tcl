@@ -120,11 +120,14 @@ foreach net_name {VDD VSS} {
                 continue
             }
             lassign [$sbox getViaXY] x y
+            # the pad stands on the M6 track nearest its rail (power_grid_post.tcl)
+            set rail [expr {round(double($y) / $row_height) * $row_height}]
             set segment ""
-            if {![dict exists $bridged "$x $y"] && [dict exists $rails "$net_name $y"]} {
-                foreach range [dict get $rails "$net_name $y"] {
+            if {![dict exists $bridged "$x $y"] && abs($rail - $y) < $row_height / 2 && \
+                    [dict exists $rails "$net_name $rail"]} {
+                foreach range [dict get $rails "$net_name $rail"] {
                     if {$x >= [lindex $range 0] && $x <= [lindex $range 1]} {
-                        set segment "$net_name $y [lindex $range 0]"
+                        set segment "$net_name $rail [lindex $range 0]"
                         dict lappend segments $segment $x
                     }
                 }
@@ -447,9 +450,9 @@ foreach item $plan {
 # gcells one row tall, centred on the rails
 # With the gcell rows 0.57 um tall, a guide cannot name a track: the router's track assignment picks any track of
 # the row, by the layer's own spacing and not the net's rule, and the rest of the router follows it between its
-# work regions. With rows 0.27 um tall from one reserved M6 track to the next, a row holds only the three tracks
-# that one rail's pads block, which are the ones the plan cleared. The rows hold for every net until detailed
-# routing ends (detail_route_post.tcl puts the global router's rows back).
+# work regions. With rows 0.27 um tall centred on the rails, a row holds about the four M6 tracks nearest one rail,
+# among them the one that its pads block, which the plan cleared. The rows hold for every net until detailed routing
+# ends (detail_route_post.tcl puts the global router's rows back).
 if {$::env(YEE_TRUNK_ROWS)} {
     set pattern_x [$gcell_grid getGridPatternX 0]
     $gcell_grid resetGrid

@@ -1,7 +1,8 @@
 # Power grid: M1/M2 rails, M8/M9 straps, stacks from M9 down to the rails and to the memories' M4 pins
 
-# reserved tracks first, so that pdngen places its stacks off them
+# reserved M7 tracks first, so that pdngen places its stacks off them
 source $::env(YEE_ROOT)/flow/scripts/reserved_tracks.tcl
+yee_reserve_tracks M7
 
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground

@@ -3,9 +3,8 @@
 # M6 pads of the via stacks
 # pdngen builds the M5-to-M6 level of each stack with 11 nm of M6 around the cut on all four sides (46 x 54 nm), and
 # a 54 nm tall M6 patch to go with it. At that width the kit asks 72 nm to the next M6 wire, so the pads reached the
-# two row tracks beside every rail and left about 5,000 spacing faults and shorts on M6 in run 014. The kit's own
-# VIA56 has no overhang across the wire (46 x 32 nm), so each pad becomes that via and each patch a plain 32 nm wire,
-# and the pads then sit on the rail's own M6 track only (tracks.tcl).
+# tracks on both sides and left about 5,000 spacing faults and shorts on M6 in run 014. The kit's own VIA56 has no
+# overhang across the wire (46 x 32 nm), so each pad becomes that via and each patch a plain 32 nm wire.
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set via56 [$tech findVia VIA56]
@@ -47,15 +46,131 @@ foreach sbox $patches {
 }
 utl::report "yee_tile: [llength $pads] M6 stack pads as VIA56, [llength $patches] M6 patches at wire width"
 
-# Register files
-# Each file draws about 6.3 mW through eleven M4 pins a net, and pdngen reaches only the six of them whose M6 level
-# keeps clear of a reserved M6 track, from the single strap pair that crosses the file (run 014: 9.95% drop). So every
-# file gets four more strap pairs on the core straps' lattice, 1.024 um apart, as supply pins, and a stack from each
-# strap to each pin of its net. Where the pin lies too close to a reserved track, the stack steps on M5 to the
-# nearest free M6 track. Its vias are those of pdngen's own stacks on the file.
-set dbu [$block getDbUnitsPerMicron]
+# Stacks stepped onto the M6 tracks
+# The rails lie every 0.27 um and the kit's M6 tracks every 64 nm, so a pad at its rail's height falls between two
+# tracks and blocks both. Each stack therefore steps on M5 to the M6 track nearest its pad that rule (c) leaves free,
+# at most 96 nm away, and carries its M6, M7 and M8 levels there. The pad then blocks that one track, and no pad lies
+# on a reserved track. The memories' stacks step the same way from their M4 pins.
+source $::env(YEE_ROOT)/flow/scripts/reserved_tracks.tcl
+yee_reserve_tracks M6
+set m6_grid [lsort -integer -unique [[$block findTrackGrid $m6] getGridY]]
+set m6_first [lindex $m6_grid 0]
+set m6_pitch [expr {[lindex $m6_grid 1] - $m6_first}]
+set m6_count [llength $m6_grid]
 set m5 [$tech findLayer M5]
+set m7 [$tech findLayer M7]
 set m8 [$tech findLayer M8]
+
+proc yee_step_track {y m6_first m6_pitch m6_count} {
+    set nearest [expr {round(double($y - $m6_first) / $m6_pitch)}]
+    set best ""
+    foreach index [list $nearest [expr {$nearest - 1}] [expr {$nearest + 1}] [expr {$nearest - 2}] \
+            [expr {$nearest + 2}]] {
+        if {$index < 0 || $index >= $m6_count || $index % 4 == 0} {
+            continue
+        }
+        set track [expr {$m6_first + $index * $m6_pitch}]
+        if {$best eq "" || abs($track - $y) < abs($best - $y) || \
+                (abs($track - $y) == abs($best - $y) && $track < $best)} {
+            set best $track
+        }
+    }
+    return $best
+}
+
+# stack shapes by column: vias by their centre, patches on M5 to M8 by their centre
+set stack_vias {}
+set stack_patches {}
+set stack_pads {}
+foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach sbox [$swire getWires] {
+            if {[$sbox isVia]} {
+                set via [$sbox getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$sbox getBlockVia]
+                }
+                set name [$via getName]
+                lassign [$sbox getViaXY] x y
+                if {$name eq "VIA56"} {
+                    lappend stack_pads [list $sbox $x $y]
+                } elseif {[regexp {^via[678]_[789]_} $name]} {
+                    dict lappend stack_vias "$x $y" $sbox
+                }
+            } elseif {[[$sbox getTechLayer] getName] in {M5 M6 M7 M8} && [$sbox getDX] < 300 && [$sbox getDY] < 300} {
+                set x [expr {([$sbox xMin] + [$sbox xMax]) / 2}]
+                set y [expr {([$sbox yMin] + [$sbox yMax]) / 2}]
+                dict lappend stack_patches "$x $y" $sbox
+            }
+        }
+    }
+}
+
+set stepped 0
+set longest_step 0
+foreach pad $stack_pads {
+    lassign $pad sbox x y
+    set upper [yee_step_track $y $m6_first $m6_pitch $m6_count]
+    if {$upper eq ""} {
+        utl::error FLW 953 "no free M6 track near the stack pad at ($x, $y)"
+    }
+    if {$upper == $y} {
+        continue
+    }
+    set shift [expr {$upper - $y}]
+    set swire [$sbox getSWire]
+    set type [$sbox getWireShapeType]
+    odb::dbSBox_destroy $sbox
+    odb::dbSBox_create $swire $via56 $x $upper $type
+    if {[dict exists $stack_vias "$x $y"]} {
+        foreach via_box [dict get $stack_vias "$x $y"] {
+            set via [$via_box getBlockVia]
+            set via_type [$via_box getWireShapeType]
+            set via_wire [$via_box getSWire]
+            odb::dbSBox_destroy $via_box
+            odb::dbSBox_create $via_wire $via $x $upper $via_type
+        }
+    }
+    # the M6 to M8 patches move with the pad, the M5 patch stretches from the cut below to the pad
+    set stretched 0
+    for {set centre [expr {$y - 10}]} {$centre <= $y + 10} {incr centre} {
+        if {![dict exists $stack_patches "$x $centre"]} {
+            continue
+        }
+        foreach patch [dict get $stack_patches "$x $centre"] {
+            set layer [$patch getTechLayer]
+            set box [list [$patch xMin] [$patch yMin] [$patch xMax] [$patch yMax]]
+            set patch_type [$patch getWireShapeType]
+            set patch_wire [$patch getSWire]
+            lassign $box x0 y0 x1 y1
+            if {$layer eq $m5} {
+                set box [list $x0 [expr {min($y0, $upper - 27)}] $x1 [expr {max($y1, $upper + 27)}]]
+                set stretched 1
+            } else {
+                set box [list $x0 [expr {$y0 + $shift}] $x1 [expr {$y1 + $shift}]]
+            }
+            odb::dbSBox_destroy $patch
+            odb::dbSBox_create $patch_wire $layer {*}$box $patch_type
+        }
+        dict unset stack_patches "$x $centre"
+    }
+    # a stack whose V4 and V5 shared their M5 enclosure gets a patch of its own
+    if {!$stretched} {
+        odb::dbSBox_create $swire $m5 [expr {$x - 23}] [expr {min($y, $upper) - 27}] [expr {$x + 23}] \
+            [expr {max($y, $upper) + 27}] DRCFILL
+    }
+    incr stepped
+    set longest_step [expr {max($longest_step, abs($shift))}]
+}
+utl::report "yee_tile: [llength $stack_pads] stacks, $stepped stepped onto a free M6 track (longest step\
+    $longest_step nm)"
+
+# Register files
+# Each file draws about 6.3 mW through eleven M4 pins a net, and pdngen reaches them only from the single strap pair
+# that crosses the file (run 014: 9.95% drop). So every file gets four more strap pairs on the core straps' lattice,
+# 1.024 um apart, as supply pins, and a stack from each strap to each pin of its net, stepped on M5 to the nearest
+# free M6 track as above. Its vias are those of pdngen's own stacks on the file.
+set dbu [$block getDbUnitsPerMicron]
 set m9 [$tech findLayer M9]
 set clearance [expr {round(0.064 * $dbu)}]
 set lattice [expr {round(1.024 * $dbu)}]
@@ -253,7 +368,6 @@ foreach net_name {VDD VSS} {
 }
 set cut_v8 0
 set cut_v7 0
-set m7 [$tech findLayer M7]
 set m7_half [expr {[$m7 getWidth] / 2}]
 set bridges 0
 set unbridged 0
@@ -366,6 +480,8 @@ set m2 [$tech findLayer M2]
 set end_margin [expr {round(0.5 * $dbu)}]
 set file_reach [expr {round(1.5 * $dbu)}]
 set longest_gap [expr {round(20.0 * $dbu)}]
+# a stack's upper levels stand on the M6 track it stepped to, within 0.1 um of its rail
+set step_reach [expr {round(0.1 * $dbu)}]
 
 set register_files {}
 foreach inst [$block getInsts] {
@@ -461,7 +577,7 @@ dict for {range rails} $gaps {
             }
             foreach key [dict keys $whole_stacks "$net_name *"] {
                 lassign $key - x stack_y
-                if {$stack_y == $y && $x >= $x0 && $x <= $x1} {
+                if {abs($stack_y - $y) <= $step_reach && $x >= $x0 && $x <= $x1} {
                     set column $x
                 }
             }
@@ -487,34 +603,40 @@ dict for {range rails} $gaps {
         set high ""
         foreach rail $rails {
             lassign $rail rail_net y
-            if {$rail_net ne $net_name || ![dict exists $whole_stacks "$net_name $column $y"]} {
+            if {$rail_net ne $net_name} {
                 continue
             }
+            set top ""
             set others 0
             foreach key [dict keys $whole_stacks "$net_name *"] {
                 lassign $key - x stack_y
-                if {$stack_y == $y && $x >= $x0 && $x <= $x1 && $x != $column} {
+                if {abs($stack_y - $y) > $step_reach || $x < $x0 || $x > $x1} {
+                    continue
+                }
+                if {$x == $column} {
+                    set top $stack_y
+                } else {
                     incr others
                 }
             }
-            if {$others} {
+            if {$top eq "" || $others} {
                 continue
             }
             foreach shape [dict get $stack_shapes "$net_name $column"] {
                 if {[lindex $shape 0] eq "via"} {
                     lassign $shape - swire via x vy type
-                    if {abs($vy - $y) <= 0.1 * $dbu} {
+                    if {abs($vy - $y) <= $step_reach} {
                         odb::dbSBox_create $swire $via [expr {$x + $shift}] $vy $type
                     }
                 } else {
                     lassign $shape - swire layer bx0 by0 bx1 by1 type
-                    if {abs(($by0 + $by1) / 2 - $y) <= 0.1 * $dbu} {
+                    if {abs(($by0 + $by1) / 2 - $y) <= $step_reach} {
                         odb::dbSBox_create $swire $layer [expr {$bx0 + $shift}] $by0 [expr {$bx1 + $shift}] $by1 $type
                     }
                 }
             }
-            set low [expr {$low eq "" ? $y : min($low, $y)}]
-            set high [expr {$high eq "" ? $y : max($high, $y)}]
+            set low [expr {$low eq "" ? $top : min($low, $top)}]
+            set high [expr {$high eq "" ? $top : max($high, $top)}]
             incr second_stacks
         }
         if {$low eq ""} {

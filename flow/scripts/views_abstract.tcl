@@ -43,8 +43,9 @@ proc to_microns {value} {
 set listing [open $work/yee_tile_reserved.txt w]
 puts $listing "# yee_tile: M6 and M7 tracks kept free of block wiring over the whole macro, for chip routes"
 puts $listing "# Positions are track centres in um from the macro origin. The block keeps its own metal at least the"
-puts $listing "# spacing away from a wire of the given width on each track. A chip route can use them only where the"
-puts $listing "# chip's own M6 and M7 track grids pass through these positions."
+puts $listing "# spacing away from a wire of the given width on each track. They are every fourth track of the kit's"
+puts $listing "# own M6 and M7 grids from the first, so a chip route on those grids uses them where the macro origin"
+puts $listing "# lies on the 0.064 um pitch."
 puts $listing "# layer direction first pitch count width spacing"
 set reserved [dict create]
 foreach name {M6 M7} {
