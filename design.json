@@ -65,7 +65,7 @@
       "+test=router_ahead",
       "+test=core_reset",
       "+test=apb_reset",
-      "+test=abort",
+      "+test=abort,run_end",
       "+test=registers"
     ]
   },

@@ -18,10 +18,13 @@ holds until its transfer, that ready and valid outputs are low in reset, that ``
 its window and never high on a closed side, and that the flush state takes every beat. The router model swaps the
 side of every face as it forwards it. The bench reads the lane count from the ``LANES`` register.
 
-In the runs without port gaps the bench also checks the pace of every E sweep. The specification lets the read front
-wait, with every port ready, only in the first plane (where the outgoing link is crowded) and in the last plane until
-the incoming +z face is staged. So from word 33 on, each fields beat must follow the one before by exactly
-4 / LANES cycles. The last plane is checked only when the +z face was complete by word 192.
+``+test`` may name several tests separated by commas, which run in turn, each from its own power-on reset. The
+sign-off allows twelve runs, so ``run_end`` runs after ``abort`` in one of them.
+
+In the runs without port gaps or held ports the bench also checks the pace of every E sweep. The specification lets
+the read front wait, with every port ready, only in the first plane (where the outgoing link is crowded) and in the
+last plane until the incoming +z face is staged. So from word 33 on, each fields beat must follow the one before by
+exactly 4 / LANES cycles. The last plane is checked only when the +z face was complete by word 192.
 
 In the runs without fields gaps the bench also follows the current buffer cycle by cycle. It counts every beat that
 transfers, takes a word's beat out five cycles before that word's fields beat transfers, as the interface fixes, and
@@ -62,6 +65,11 @@ bench's ``CURRENT_FREE_CYCLES`` must then change together.
        the first cycle after it, both resets together
    * - ``abort``
      - aborts in the E and in the B half step, beats offered in flush, restarts checked from step 1, a clear
+   * - ``run_end``
+     - runs whose last output beats wait for ready after the last sweep: ``fld_ready`` low from the 250th fields
+       beat of a one-step run, ``hout_ready`` low for the last halo beat of a step that a STOP ends, of a halo-only
+       pass that a STOP ends and of an E half step of the slab case (a -y beat). While they wait, ``STATUS`` must
+       show run and a CLEAR must be refused. Ready returns 300 cycles later, and every beat must arrive
    * - ``registers``
      - reset values, unlisted addresses, strobes, reserved bits, clamped depths, read-only and write-one-to-clear
        registers, commands in every state, configuration writes while running

@@ -217,6 +217,11 @@ module yee_tile_tb;
   int hout_gap_percent;
   int current_gap_percent;
 
+  // ready held low from this fields or halo vector index on (-1 for never), until released
+  int fields_hold_at;
+  int hout_hold_at;
+  bit hold_released;
+
   // current driver
   bit current_on;
   bit current_junk;
@@ -326,7 +331,7 @@ module yee_tile_tb;
     end
     if (fields_gap > 0) fields_gap--;
     else if (fields_gap_percent > 0 && random_below(100) < fields_gap_percent) fields_gap = 1 + random_below(40);
-    fld_ready <= fields_gap == 0;
+    fld_ready <= fields_gap == 0 && !(fields_hold_at >= 0 && fields_next >= fields_hold_at && !hold_released);
   end
 
   // With every port ready, only the first plane may hold the read front (its beats crowd the outgoing link), and
@@ -336,7 +341,8 @@ module yee_tile_tb;
     if (word == 192)
       plus_z_in = window_index[5] >= window_total[5] || window_half[5][window_index[5]] > hout_half;
     if (word > 32 && (word < 224 || plus_z_in) && !abort_window && fields_gap_percent == 0 && hout_gap_percent == 0
-        && current_gap_percent == 0 && cycle - fields_previous != longint'(4 / lanes))
+        && current_gap_percent == 0 && fields_hold_at < 0 && hout_hold_at < 0
+        && cycle - fields_previous != longint'(4 / lanes))
       fail($sformatf("fields beat of word %0d came %0d cycles after the one before, not %0d", word,
                      cycle - fields_previous, 4 / lanes));
     fields_previous = cycle;
@@ -537,7 +543,7 @@ module yee_tile_tb;
     end
     if (hout_gap > 0) hout_gap--;
     else if (hout_gap_percent > 0 && random_below(100) < hout_gap_percent) hout_gap = 1 + random_below(30);
-    hout_ready <= hout_gap == 0;
+    hout_ready <= hout_gap == 0 && !(hout_hold_at >= 0 && hout_next >= hout_hold_at && !hold_released);
   end
 
   // valid outputs hold deadline taken; ready and valid outputs low in reset; the flush state
@@ -707,6 +713,9 @@ module yee_tile_tb;
     start_current_check();
     abort_window = 1'b0;
     hold_checks = 1'b1;
+    fields_hold_at = -1;
+    hout_hold_at = -1;
+    hold_released = 1'b0;
   endfunction
 
   function automatic void end_streams();
@@ -1255,6 +1264,54 @@ module yee_tile_tb;
     abort_tile(segment);
   endtask
 
+  // Runs whose last output beats wait for ready after the sweeps have ended: the last six fields beats of a step, the
+  // last halo beat of a step that a STOP ends, the last beat of a halo-only pass that a STOP ends, and the last beat
+  // of an E half step on the slab case, a -y beat because the -x side is closed. The four cases share one loop,
+  // because Verilator inlines every task call and each copy lengthens the bench's build.
+  task automatic test_run_end();
+    bit stopped;
+    load_vectors("periodic");
+    set_faces(FACE_LOOP);
+    power_on_reset();
+    for (int run = 0; run < 4; run++) begin
+      stopped = run == 1 || run == 2;
+      if (run == 3) begin
+        load_vectors("slabs");
+        set_faces(FACE_LOOP);
+      end
+      clear_tile();
+      configure(0);
+      begin_segment(0, run == 2 ? 0 : 1);
+      if (run == 0) fields_hold_at = fields_first + 250;
+      else hout_hold_at = hout_last - 1;
+      if (run == 3 && int'(hout_vectors[hout_hold_at][258:256]) != 2)
+        fail("the slab case does not end its E half step on -y");
+      start_run(stopped ? 0 : 1);
+      if (run == 1) wait (fields_next > fields_first);
+      if (stopped) write_register(ADDR_CTRL, CMD_STOP);
+      clear_while_held(status_after_steps(run == 2 ? 0 : 1), run == 2 ? 0 : 1);
+    end
+  endtask
+
+  // While the held beats wait, STATUS must show run and a CLEAR must be refused. Once ready returns, every beat must
+  // arrive with its valid held throughout, and only then may the tile show idle.
+  task automatic clear_while_held(logic [31:0] status_bits, int steps_done);
+    logic [31:0] status;
+    wait ((fields_hold_at >= 0 && fields_next >= fields_hold_at) || (hout_hold_at >= 0 && hout_next >= hout_hold_at));
+    repeat (40) @(posedge clk);
+    read_register(ADDR_STATUS, status);
+    if (status[2:0] !== 3'(STATE_RUN))
+      fail($sformatf("STATUS.state %0d while %0d fields and %0d halo beats of the run wait", status[2:0],
+                     fields_last - fields_next, hout_last - hout_next));
+    write_register(ADDR_CTRL, CMD_CLEAR);
+    repeat (300) @(posedge clk);
+    hold_released = 1'b1;
+    wait_streams(1000);
+    expect_register(ADDR_ERROR, 32'h1);
+    write_register(ADDR_ERROR, 32'h1);
+    check_idle(status_bits, steps_done);
+  endtask
+
   // register behaviour: reset values, decoding, strobes, errors and commands in every state
   task automatic test_registers();
     logic [31:0] data;
@@ -1406,6 +1463,24 @@ module yee_tile_tb;
     expect_register(ADDR_ERROR, 0);
   endtask
 
+  task automatic run_test(string name);
+    case (name)
+      "workload": test_workload();
+      "slabs": test_slabs();
+      "port_stalls": test_port_stalls();
+      "link_stalls": test_link_stalls();
+      "router": test_router();
+      "router_ahead": test_router_ahead();
+      "slab_stalls": test_slab_stalls();
+      "core_reset": test_core_reset();
+      "apb_reset": test_apb_reset();
+      "abort": test_abort();
+      "registers": test_registers();
+      "run_end": test_run_end();
+      default: fail({"unknown test ", name});
+    endcase
+  endtask
+
   // watchdog
   initial begin
     #40us;
@@ -1445,8 +1520,11 @@ module yee_tile_tb;
     current_gap_percent = 0;
     fields_gap = 0;
     fields_gap_percent = 0;
+    fields_hold_at = -1;
+    hold_released = 1'b0;
     hout_gap = 0;
     hout_gap_percent = 0;
+    hout_hold_at = -1;
     router_ignore_ready = 1'b0;
     router_drain = 1'b0;
     router_turn = 0;
@@ -1468,20 +1546,17 @@ module yee_tile_tb;
     random_state = 32'h9e37_79b9 ^ seed;
     void'(random32());
 
-    case (test_name)
-      "workload": test_workload();
-      "slabs": test_slabs();
-      "port_stalls": test_port_stalls();
-      "link_stalls": test_link_stalls();
-      "router": test_router();
-      "router_ahead": test_router_ahead();
-      "slab_stalls": test_slab_stalls();
-      "core_reset": test_core_reset();
-      "apb_reset": test_apb_reset();
-      "abort": test_abort();
-      "registers": test_registers();
-      default: fail({"unknown test ", test_name});
-    endcase
+    // Several tests separated by commas run one after another, each from its own power-on reset
+    begin
+      int first = 0;
+      for (int i = 0; i <= test_name.len(); i++)
+        if (i == test_name.len() || test_name[i] == ",") begin
+          end_streams();
+          hold_checks = 1'b0;
+          run_test(test_name.substr(first, i - 1));
+          first = i + 1;
+        end
+    end
 
     repeat (20) @(posedge clk);
     if ($test$plusargs("write_check") && write_checks != MACROS)
