@@ -356,7 +356,8 @@ Commands are bits of ``CTRL``, written as one.
    * - START
      - idle
      - run. If no halo-only pass has run since the last reset, clear or abort, one runs first. Then ``STEP_COUNT``
-       steps run, or steps run until STOP when ``STEP_COUNT`` is zero, and the tile returns to idle
+       steps run, or steps run until STOP when ``STEP_COUNT`` is zero. The tile returns to idle once every fields
+       and halo beat of the run has transferred
    * - STOP
      - run
      - the run ends at the next step boundary (after an E half step, or after the halo-only pass)

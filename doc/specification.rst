@@ -342,11 +342,13 @@ The budget below was drawn up for four lanes, where the halo items weigh most.
 Run control
 -----------
 
-The sequencer's states and commands are in the interface description. A run steps through the halo-only pass when one
-is due, then B and E half steps. A STOP takes effect at the next step boundary. An abort stops the read front, lets the
-words in flight finish their writes, drops what waits in the outgoing queues, keeps the copy roles of the abandoned
-half step, clears the halo-only-pass-done flag and enters flush. A clear zeroes both copies of all fields and
-auxiliaries in 256 cycles and then enters flush as well, so that no beat of an earlier run survives into the next.
+The sequencer's states and commands are in the interface description. A run steps through the halo-only pass when one is
+due, then B and E half steps. A STOP takes effect at the next step boundary. The last half step of a run ends only when
+the fields and halo credits have all come back, so every output beat of the run has transferred before the tile shows
+idle and accepts a clear. An abort stops the read front, lets the words in flight finish their writes, drops what waits
+in the outgoing queues, keeps the copy roles of the abandoned half step, clears the halo-only-pass-done flag and enters
+flush. A clear zeroes both copies of all fields and auxiliaries in 256 cycles and then enters flush as well, so that no
+beat of an earlier run survives into the next.
 
 Clocks, resets and modes
 ------------------------

@@ -227,7 +227,15 @@ module yee_sequencer #(
 
   // run control
   logic end_of_step;
-  assign end_of_step = stop_pending || ((step_count != 16'd0) && (steps_run + 16'd1 == step_count));
+  logic run_ends;
+  logic outputs_waiting;
+  logic drained;
+
+  assign end_of_step     = stop_pending || ((step_count != 16'd0) && (steps_run + 16'd1 == step_count));
+  assign run_ends        = halo_pass_running ? (stop_pending || stop) : (half_e && (end_of_step || stop));
+  assign outputs_waiting = (fields_outstanding != 4'd0) || (z_outstanding != 4'd0) || (y_outstanding != 4'd0)
+                           || (x_outstanding != 4'd0);
+  assign drained         = (wait_count == 4'(DRAIN_CYCLES - 1));
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -305,16 +313,17 @@ module yee_sequencer #(
               end
             end
 
-            // end of a half step
-            if (!sweeping) begin
+            // End of a half step. The last one of a run also waits until every fields and halo beat has
+            // transferred, because idle accepts a CLEAR, which would drop them.
+            if (!sweeping && !(drained && run_ends && outputs_waiting)) begin
               wait_count <= wait_count + 4'd1;
-              if (wait_count == 4'(DRAIN_CYCLES - 1)) begin
+              if (drained) begin
                 position <= 8'd0;
                 flags    <= FIRST_FLAGS;
                 if (halo_pass_running) begin
                   halo_pass_running <= 1'b0;
                   halo_pass_done    <= 1'b1;
-                  if (stop_pending || stop) begin
+                  if (run_ends) begin
                     state  <= IDLE;
                     half_e <= 1'b0;
                     curl_on <= 1'b1;
@@ -336,7 +345,7 @@ module yee_sequencer #(
                   step_done    <= 1'b1;
                   steps_run    <= steps_run + 16'd1;
                   half_e       <= 1'b0;
-                  if (end_of_step || stop) begin
+                  if (run_ends) begin
                     state <= IDLE;
                   end else begin
                     sweeping     <= 1'b1;
