@@ -518,6 +518,8 @@ module yee_sequencer #(
         else $error("yee_sequencer: flushing register out of step with the state");
       open_sides_settled : assert (state != RUN || (open_minus == !closed_minus && open_plus == !closed_plus))
         else $error("yee_sequencer: PML_CFG changed during a run");
+      idle_outputs_sent : assert (state != IDLE || !outputs_waiting)
+        else $error("yee_sequencer: idle with fields or halo beats of the run still to transfer");
     end
   end
 
