@@ -58,8 +58,10 @@ endef
 .PHONY: flow-synth flow-floorplan flow-place flow-cts flow-grt flow-route flow-eco flow-clean flow-final flow-checks flow-report flow-detours flow-picture flow-routed-picture check-floorplan check-floorplan-bad \
 	ci-flow flow-clean FORCE
 
+# The flow reads only the file list of design.json, whose names and contents the checksums of the sources cover, so
+# a change to the bench list does not start synthesis again.
 $(FLOW_STAMPS)/yosys.key: FORCE
-	$(call flow_key,$(FLOW_DESIGN) $(FLOW_RTL) flow/scripts/synth_canonicalize.tcl,$(FLOW_LATER_VARS),grep create_clock flow/constraints/yee_tile_func.sdc;)
+	$(call flow_key,$(FLOW_RTL) flow/scripts/synth_canonicalize.tcl,$(FLOW_LATER_VARS),grep create_clock flow/constraints/yee_tile_func.sdc;)
 
 $(FLOW_STAMPS)/yosys.done: $(FLOW_STAMPS)/yosys.key
 	$(FLOW_ORFS) do-yosys-canonicalize do-yosys
