@@ -1024,7 +1024,9 @@ module yee_tile_tb;
         hold_checks = 1'b0;
       end
     join
-    if (!error) fail("access in flight when rst_n fell ended without pslverr");
+    // The core may have performed the read before its reset acted, and then the access ends normally with its data.
+    if (!error && data[2:0] != 3'(STATE_RUN))
+      fail($sformatf("access in flight when rst_n fell ended without pslverr and with STATUS %h", data));
     repeat (6) @(posedge clk);
     apb_access(1'b1, ADDR_STEP_COUNT, 32'h0000_0077, 4'hf, 1'b1, data, error, waits, abandoned);
     if (!error || waits != 0) fail($sformatf("access in core reset: pslverr %b after %0d waits", error, waits));
