@@ -237,11 +237,11 @@ checker file:
 
    BENCH FAIL at 8949000: memory write check bound to 0 macros, not 24
 
-The mutant runs cannot show the RTL assertions, because the tool mutates the RTL without them. Four assertions had
+The mutant runs cannot show the RTL assertions, because the tool mutates the RTL without them. Five assertions had
 never been seen to fail: ``fields_overflow`` and ``fields_valid_slot`` in the fields buffer, ``halo_valid_slot`` in
-the halo output unit and ``capture_into_full`` in the current buffer's queue. Four more cases of ``make bench-bad``
-each break the logic that one of them watches, and require that assertion to fail. Verilator stops the run at the
-first failed assertion.
+the halo output unit, ``capture_into_full`` in the current buffer's queue and ``idle_outputs_sent`` in the sequencer.
+Five more cases of ``make bench-bad`` each break the logic that one of them watches, and require that assertion to
+fail. Verilator stops the run at the first failed assertion.
 
 .. list-table::
    :header-rows: 1
@@ -267,6 +267,10 @@ first failed assertion.
      - ``cur_ready`` leaves out the beat taken in this cycle, so one beat too many is captured
      - ``workload``
      - ``capture_into_full``
+   * - ``run_end_early``
+     - the last half step of a run goes to idle at the end of its drain, without waiting for its output beats
+     - ``workload``
+     - ``idle_outputs_sent``
 
 ::
 
@@ -274,11 +278,15 @@ first failed assertion.
    [1791000] %Error: yee_fields_buffer.sv:223: Assertion failed in yee_tile_tb.dut.u_fields_buffer.fields_valid_slot: yee_fields_buffer: fld_valid out of step with the slot at the port
    [832000] %Error: yee_halo_out.sv:246: Assertion failed in yee_tile_tb.dut.u_halo_out.halo_valid_slot: yee_halo_out: hout_valid out of step with the slot at the port
    [791000] %Error: yee_queue.sv:149: Assertion failed in yee_tile_tb.dut.u_current_buffer.u_queue.capture_into_full: yee_queue: capture into an entry that holds a beat
+   [6099000] %Error: yee_sequencer.sv:522: Assertion failed in yee_tile_tb.dut.u_sequencer.idle_outputs_sent: yee_sequencer: idle with fields or halo beats of the run still to transfer
 
-The first seven cases were run by target name on the RTL and bench of commit e998104, and
-``response_change_in_reset`` alone on those of commit 5a0af46. ``current_ready_late.patch`` no longer applied once
-the current buffer gained its port registers, so it now makes the same fault in ``held_next``, which counts a beat
-popped in this cycle only while discarding.
+The first seven cases were run by target name on the RTL and bench of commit e998104, before the ``run_end`` test
+and ``idle_outputs_sent`` were added, and all their patches still apply. ``response_change_in_reset`` was run alone on
+the RTL and bench of commit 5a0af46, and ``run_end_early`` on those of its own commit. In the workload the last x beat
+of a run is still on its way to the port when the drain ends, so even without a stall the patched sequencer shows idle
+for a few cycles with a credit out. ``current_ready_late.patch`` no longer applied once the current buffer gained its
+port registers, so it now makes the same fault in ``held_next``, which counts a beat popped in this cycle only while
+discarding.
 
 Known weaknesses:
 

@@ -2,7 +2,7 @@
 # run must not pass. It must end in BENCH FAIL, or fail the RTL assertion that the case names.
 BAD_BUILD ?= build/bench_bad
 BAD_CASES := current_ready_late field_write_in_reset unread_write_in_reset fields_buffer_short fields_valid_held \
-	halo_valid_held current_room_late response_change_in_reset
+	halo_valid_held current_room_late response_change_in_reset run_end_early
 
 # the fault, and the run that must see it
 current_ready_late_RUN := +test=workload
@@ -13,12 +13,14 @@ fields_valid_held_RUN := +test=workload
 halo_valid_held_RUN := +test=workload
 current_room_late_RUN := +test=workload
 response_change_in_reset_RUN := +test=core_reset
+run_end_early_RUN := +test=workload
 
 # what the log must show, where it is an RTL assertion and not the bench
 fields_buffer_short_SEEN := Assertion failed in .*fields_overflow
 fields_valid_held_SEEN := Assertion failed in .*fields_valid_slot
 halo_valid_held_SEEN := Assertion failed in .*halo_valid_slot
 current_room_late_SEEN := Assertion failed in .*capture_into_full
+run_end_early_SEEN := Assertion failed in .*idle_outputs_sent
 
 # checks that only the extra bench holds
 unread_write_in_reset_FILES := tb/yee_tile_write_check.sv
