@@ -142,7 +142,7 @@ check on the RTL only.
      - 29 of 30 caught over all modules (one more set aside by the tool), 20 of 20 in control logic. The design's
        own bench alone catches 29 of 30 and 19 of 20
 
-The uncovered points are the sequencer's ``default`` state arm (``yee_sequencer.sv`` line 384), which no legal state
+The uncovered points are the sequencer's ``default`` state arm (``yee_sequencer.sv`` line 393), which no legal state
 reaches, and the last arms of the lane's auxiliary differences (``yee_update_lane.sv`` lines 166 and 169), taken
 only for a slab word with neither half step selected, which the sequencer never issues.
 
