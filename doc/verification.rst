@@ -123,7 +123,7 @@ its own data.
 Results
 -------
 
-Figures are from commit 5a0af46 through ``signoff run --only lock,design,bench,coverage,mutants``, which CI also
+Figures are from commit db811c9 through ``signoff run --only lock,design,bench,coverage,mutants``, which CI also
 runs. The checks added since the last synthesis have not run on a synthesized netlist (gatesim). The write check has
 run on the flattened netlist of the mutant runs only, because gatesim does not run an extra bench, and the response
 check on the RTL only.
@@ -136,8 +136,8 @@ check on the RTL only.
    * - bench
      - 12 runs pass, and the 3 runs of the extra bench; 1,056 cycles a step at two lanes (limit 1,112)
    * - coverage
-     - 99.9% of lines (904 of 905) and 99.3% of branches (438 of 441), with no exclusion. The design's own bench
-       alone reaches 99.6% and 99.1%, because in none of its runs does a core reset swallow a request
+     - 99.9% of lines (905 of 906) and 99.3% of branches (440 of 443), with no exclusion, and the same with the
+       design's own bench alone
    * - mutants
      - 29 of 30 caught over all modules (one more set aside by the tool), 20 of 20 in control logic. The design's
        own bench alone catches 29 of 30 and 19 of 20
