@@ -202,6 +202,8 @@ Physical design
      - Straps every 10.752 um, register files two strap pitches apart (run 014). Each M5-to-M6 pad is then drawn
        as the kit's 32 nm via, the M6 row tracks lie on the rail and 0.068, 0.135 and 0.202 um above it, the
        reserved M6 track is the one at 0.135 um, and the M4 pad of each stack sits on an M4 track (commit 8325dc9).
+       Since commit f095c1e M6 keeps the kit's own 0.064 um grid, whose every fourth track is reserved, and each
+       stack steps on M5 to the nearest free track of it.
      - the marker count by layer and place from ``flow/scripts/drc_markers.py`` in runs 013, 014 and 016 (98.6% of
        the M6 markers of run 013 within 0.3 um of a strap; M6 markers 4,936 in run 014 and 468 in run 016)
    * - 24
