@@ -1,0 +1,105 @@
+037: rule (c) on the kit's M6 grid, with the run-end and reset fixes
+====================================================================
+
+Run 037 is the first build with the reserved tracks of rule (c) on the kit's own M6 grid and with the two RTL changes
+since release 1.0 (the sequencer's hold at the end of a run, commit 774dd94, and the register file's response in
+core reset, commit b166794). A trial checked the new grid from the floorplan to detailed routing first, and then
+``make flow-final`` started from an empty build folder in a clean clone of commit 5196195, 8 threads. The run
+did not finish in this session; it is recorded as far as it went.
+
+Cause: the reserved M6 tracks lay off the kit's grid
+----------------------------------------------------
+
+Up to run 036 the flow replaced the kit's M6 grid (0.064 um pitch from 0.016 um) by four tracks in every 0.27 um
+row, one on the rail for the supply stacks' pads and three clear of them, and reserved the middle one at 0.135 um.
+Since 135 + 270k = 16 + 64j (nm) has no solution, none of those 514 reserved tracks lies on a kit track, and the
+rule report counted against the same block-made grid, so it read "met". A chip router on the kit's grid could use
+none of them.
+
+Fix
+---
+
+The flow keeps the kit's grid on every layer and reserves every fourth track from the first on M6 as on M7 (542 of
+2,168 M6 tracks, 2,169 of 8,674 M7 tracks). A pad at its rail's height falls between two kit tracks and blocks both,
+and a pad near a reserved track would break rule (c), so each stack now steps on M5 from its rail or memory pin to
+the nearest free M6 track and carries its M6 to M8 levels there; M6 is reserved only after pdngen, which would
+otherwise drop the stacks of every rail near a reserved track. The rule report and the floorplan check take the
+reserved tracks from the kit's ``make_tracks.tcl``.
+
+Trial
+-----
+
+On the current RTL of the time, 4 threads (6 for detailed routing), in a build folder of its own:
+
+* Floorplan: 22,443 of 22,991 stacks stepped (longest 64 nm); every pad on a free kit track and none closer than a
+  pitch to another in its column; ``check_power_grid`` lists the same unconnected shapes as the row grid's floorplan
+  (the memories' internal pins), none new. After the first try a stack whose V4 and V5 shared their M5 enclosure
+  lost its connection to the rail (seven VSS rails at the west edge), and such stacks now get an M5 patch of their
+  own.
+* Rule report on the floorplan database: rule (c) met (542 M6 and 2,169 M7 tracks under their obstructions, no
+  supply shape on them). On the row grid's floorplan database the same report fails rule (c): no reserved kit M6
+  track has its obstruction, and 11,940 supply shapes lie on 119 of them.
+* ``make check-floorplan``, ``check-floorplan-bad`` and ``flow-checks`` pass on the placed database, after the
+  floorplan check's limit for supply straps on M3 to M7 was raised from 1.0 to 1.2 um: stacks cut under the M8 mesh
+  are now bridged on M7 over up to 1.02 um (0.54 um on the row grid).
+* Global routing: no overflow, M6 at 32.9% of its resources (the row grid had 2,055 M6 tracks and 514 reserved, the
+  kit grid 2,168 and 542).
+* Detailed routing: the trunk-span plan placed every piece (2,103 spans, 0 without a clear track) and cut only 109
+  stacks (run 035: 614). The trial was stopped during pass 3, when run 037 reached its own detailed routing.
+
+=================  ===============  ===============
+router markers     run 035          run 037 trial
+=================  ===============  ===============
+after pass 0       60,880           60,418
+after pass 1       12,797           12,022
+after pass 2       10,125           9,682
+=================  ===============  ===============
+
+The run
+-------
+
+Run 037 proper is ``make flow-final`` in a clean clone of commit 5196195, from an empty build folder, 8 threads. The
+floorplan stage stepped the same 22,443 of 22,991 stacks. Synthesis to the clock tree took 30 minutes (last nodes
+245 ps, spread 23.4 ps; leaves 284 ps, spread 52.3 ps), and global routing 48 minutes, without overflow (M6 at 33.0%).
+Its hook ended with::
+
+    yee_tile: hold: setup -0.1 ps, tns -0.0 ns at SS, hold 10.0 ps at FF, 0 slew and capacitance violators
+
+(run 035: -14.7 ps and 2.9 ps). The trunk-span plan placed all 2,103 spans and cut 106 stacks, and both grids were
+connected after it. Detailed routing took 81 minutes at 23.9 GB peak:
+
+=================  ===============  ===============
+router markers     run 035          run 037
+=================  ===============  ===============
+after pass 0       60,880           59,940
+after pass 1       12,797           12,308
+after pass 2       10,125           10,080
+after pass 3       1,721            1,566
+after pass 4       1,006            713
+after pass 5       780              519
+on M6, pass 5      520              156
+=================  ===============  ===============
+
+Of the 519 markers after pass 5, 147 are on M2 (67 shorts) and 156 on M6::
+
+    Viol/Layer          M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    CutSpcTbl            0      0      0     13      0     14      0     11      0      5      0
+    EOL                 13      0      9      0      9      0      0      0      6      0      0
+    Metal Spacing       12      0     16      0     14      0     16      0     43      0      1
+    Short               67      2     14      0     16      0      5      1     52      0      0
+    eolKeepOut          48      0     30      0     42      0      5      0     55      0      0
+
+The ECO then timed the extraction of the routed database::
+
+    5_route func       setup   -113.7 ps at SS, TNS  -5634.1 ps,   254 endpoints
+    5_route func       hold      -6.1 ps at FF, TNS   -579.3 ps,   346 endpoints
+    5_route func       897 pins over the slew limit, 5 over the capacitance limit
+
+Setup is 38.9 ps worse than run 035's at the same point (-74.8 ps on 223 endpoints), with fewer slew pins (1,021 in
+run 035); its worst paths were not read. The rule report (``scripts/check_rules.tcl``) on a copy of the routed database, before the ECO, meets rule (c) on
+the kit's grid (542 M6 and 2,169 M7 tracks under their obstructions, no block shape on any of them) and rule (b),
+and fails rule (a) with 837 trunk segments on M1 to M5 away from the pins and 14 trunk shapes closer than double
+spacing (run 036's final database: 476 and 7, after its ECO and clean-up). The session ended during the ECO, so run 037 has no ECO, clean-up,
+final database, views or sign-off yet. Its build folder holds the stages through detailed routing, each under its
+content key, so ``make signoff`` in a clone of commit 5196195 (or of a later commit whose keyed files are the same)
+goes on from the ECO.
