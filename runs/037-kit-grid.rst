@@ -102,7 +102,13 @@ with the lane register clocked 67 ps earlier than the select. It is the family o
 this one path was read. The rule report (``scripts/check_rules.tcl``) on a copy of the routed database, before the ECO, meets rule (c) on
 the kit's grid (542 M6 and 2,169 M7 tracks under their obstructions, no block shape on any of them) and rule (b),
 and fails rule (a) with 837 trunk segments on M1 to M5 away from the pins and 14 trunk shapes closer than double
-spacing (run 036's final database: 476 and 7, after its ECO and clean-up). The session ended during the ECO, so run 037 has no ECO, clean-up,
-final database, views or sign-off yet. Its build folder holds the stages through detailed routing, each under its
+spacing (run 036's final database: 476 and 7, after its ECO and clean-up). The ECO's first round added 1,489 cells and resized 120, and its placement estimate before routing read::
+
+    round1 placed      setup      0.8 ps at SS, TNS      0.0 ps,     0 endpoints
+    round1 placed      hold     -29.4 ps at FF, TNS   -465.6 ps,    49 endpoints
+    round1 placed      251 pins over the slew limit, 0 over the capacitance limit
+
+Its second round added 71 cells. The session ended during the ECO's routing, so run 037 has no ECO database,
+clean-up, final database, views or sign-off yet. Its build folder holds the stages through detailed routing, each under its
 content key, so ``make signoff`` in a clone of commit 5196195 (or of a later commit whose keyed files are the same)
 goes on from the ECO.
