@@ -97,18 +97,19 @@ The ECO then timed the extraction of the routed database::
 
 Setup is 38.9 ps worse than run 035's at the same point (-74.8 ps on 223 endpoints), with fewer slew pins (1,021 in
 run 035). The worst path is the stencil's half-step select to a lane register (``u_stencil.part_half_e[0]`` to
-``u_stencil.lane_lower1[40]``), through two AO21x1 cells that drive 22.6 and 29.4 fF at slews of 287 and 382 ps,
-with the lane register clocked 67 ps earlier than the select. It is the family of run 035's trial worst path; only
-this one path was read. The rule report (``scripts/check_rules.tcl``) on a copy of the routed database, before the ECO, meets rule (c) on
-the kit's grid (542 M6 and 2,169 M7 tracks under their obstructions, no block shape on any of them) and rule (b),
-and fails rule (a) with 837 trunk segments on M1 to M5 away from the pins and 14 trunk shapes closer than double
-spacing (run 036's final database: 476 and 7, after its ECO and clean-up). The ECO's first round added 1,489 cells and resized 120, and its placement estimate before routing read::
+``u_stencil.lane_lower1[40]``), through two AO21x1 cells that drive 22.6 and 29.4 fF at slews of 287 and 382 ps, with
+the lane register clocked 67 ps earlier than the select. It is the family of run 035's trial worst path; only this one
+path was read. The rule report (``scripts/check_rules.tcl``) on a copy of the routed database, before the ECO, meets
+rule (c) on the kit's grid (542 M6 and 2,169 M7 tracks under their obstructions, no block shape on any of them) and
+rule (b), and fails rule (a) with 837 trunk segments on M1 to M5 away from the pins and 14 trunk shapes closer than
+double spacing (run 036's final database: 476 and 7, after its ECO and clean-up). The ECO's first round added 1,489
+cells and resized 120, and its placement estimate before routing read::
 
     round1 placed      setup      0.8 ps at SS, TNS      0.0 ps,     0 endpoints
     round1 placed      hold     -29.4 ps at FF, TNS   -465.6 ps,    49 endpoints
     round1 placed      251 pins over the slew limit, 0 over the capacitance limit
 
 Its second round added 71 cells. The session ended during the ECO's routing, so run 037 has no ECO database,
-clean-up, final database, views or sign-off yet. Its build folder holds the stages through detailed routing, each under its
-content key, so ``make signoff`` in a clone of commit 5196195 (or of a later commit whose keyed files are the same)
-goes on from the ECO.
+clean-up, final database, views or sign-off yet. Its build folder holds the stages through detailed routing, each
+under its content key, so ``make signoff`` in a clone of commit 5196195 (or of a later commit whose keyed files are
+the same) goes on from the ECO.
