@@ -38,10 +38,49 @@ if {$open} {
     utl::error FLW 971 "ECO clean-up: $open signal nets without wires on the ECO's database"
 }
 
-# A stop of the router (for example DRT-1231, a pin without an access point) fails the stage.
+proc unroute {block names} {
+    set count 0
+    foreach name $names {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr count
+        }
+    }
+    return $count
+}
+
+# The router can stop with DRT-1231 (a pin without an access point), as in the ECO's own routing (eco_repair.tcl):
+# the nets of the pins that it names lose their wires, and the router runs again from its pass 0, in which it routes
+# them. Any other stop, a third stop, or a stop that names no net fails the stage.
 set report $::env(REPORTS_DIR)/5_5_eco_clean_drc.rpt
-file delete -force $report
-detailed_route -output_drc $report -droute_end_iter $::env(YEE_ECO_CLEAN_END_ITERATION) -verbose 1
+set route_log $::env(LOG_DIR)/5_5_eco_clean_route.log
+for {set attempt 1} {1} {incr attempt} {
+    file delete -force $report $route_log
+    if {![catch {tee -file $route_log [list detailed_route -output_drc $report \
+            -droute_end_iter $::env(YEE_ECO_CLEAN_END_ITERATION) -verbose 1]} message]} {
+        break
+    }
+    set input [open $route_log]
+    set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} [read $input]]
+    close $input
+    set nets {}
+    foreach {line pin} $pins {
+        set slash [string last / $pin]
+        set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+        if {$inst eq "NULL"} {
+            continue
+        }
+        set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+            lappend nets [[$iterm getNet] getName]
+        }
+    }
+    if {$attempt == 3 || ![llength $nets]} {
+        utl::error FLW 972 "ECO clean-up: detailed routing failed ($message)"
+    }
+    note "5_5_eco_clean      DRT-1231 on [llength $nets] nets, routed again without their wires ([unroute $block $nets])"
+}
 check_antennas -report_file $::env(REPORTS_DIR)/5_5_eco_clean_antennas.log
 check_placement
 write_db $::env(RESULTS_DIR)/5_5_eco_clean.odb
