@@ -109,7 +109,63 @@ cells and resized 120, and its placement estimate before routing read::
     round1 placed      hold     -29.4 ps at FF, TNS   -465.6 ps,    49 endpoints
     round1 placed      251 pins over the slew limit, 0 over the capacitance limit
 
-Its second round added 71 cells. The session ended during the ECO's routing, so run 037 has no ECO database,
-clean-up, final database, views or sign-off yet. Its build folder holds the stages through detailed routing, each
-under its content key, so ``make signoff`` in a clone of commit 5196195 (or of a later commit whose keyed files are
-the same) goes on from the ECO.
+Its second round added 71 cells. The first session ended during the ECO's routing.
+
+The ECO again
+-------------
+
+In the next session the same build folder was back, and ``make flow-final`` in a clean clone of commit 9f04b64, whose
+keyed files are those of commit 5196195, kept every stage through detailed routing and ran the ECO stage again from
+its start, since it had not finished. Its rounds repeated the figures above line for line (1,489 cells added and 120
+resized, then 71; placement estimate setup +0.8 ps at SS and hold -29.4 ps at FF after each round, on 49 and then
+37 endpoints). The repair of the second round added only four hold buffers: its own estimate read the memory
+inputs behind the worst hold endpoints (``u_ram_auxz1.u_macro/wd_in[95]`` and its neighbours) as met after a few
+iterations, while the estimate that the stage reports kept them at -29.4 ps.
+
+The ECO's routing stopped in its pass 1 with DRT-1231 on a pin that it had not touched (``SE`` of
+``u_halo_in.beat_count[3][3]``), took that net's wires off and routed again from pass 0, and ended after pass 1 with
+16,192 router markers (run 035: 3,635 without a stop). The stage took 80 minutes. Its timing on the extraction,
+from ``5_4_eco.rpt``::
+
+    5_4_eco func       setup    -72.4 ps at SS, TNS  -2785.8 ps,   156 endpoints
+    5_4_eco func       hold      -0.6 ps at FF, TNS     -0.6 ps,     1 endpoints
+    5_4_eco func       267 pins over the slew limit, 0 over the capacitance limit
+    5_4_eco shift      setup      5.9 ps at SS, TNS      0.0 ps,     0 endpoints
+    5_4_eco shift      hold      -0.6 ps at FF, TNS     -0.6 ps,     1 endpoints
+
+Setup is 73 ps worse than the placement estimate of the same netlist. The parasitics of the worst path's nets are
+the same in the extractions before and after the ECO to within 1% (``u_stencil.lane_slab[1]`` to
+``g_lane[0].u_lane.stage_aux_half_y[19]``, -72.4 ps), and none of its cells is among those that the ECO added or
+moved, so the routed wires do not explain the difference; where it comes from was not traced. That path runs from the
+slab register at x = 285 um through two wire buffers west to an inverter at x = 74 um and back east through two more
+to the lane at x = 329 um, about 560 um of wire, with the lane clocked 57 ps before the slab register. The failing
+setup endpoints on that extraction, grouped by register family (the worst path to each of the 156;
+``flow/experiments/setup_families.tcl`` on the ECO's database, which printed 32 groups, summed here by family):
+
+===========================================================================  =========  ==========
+start family to end family                                                   endpoints  worst (ps)
+===========================================================================  =========  ==========
+``u_stencil.lane_slab`` to the lanes' ``stage_aux_half_y``                   8          -72.4
+``u_halo_out`` order queue ``read_select`` to ``g_slot[*].stored_data``      18         -69.5
+``u_stencil.part_half_e`` to ``lane_lower*``, ``lane_upper*``, ``lane_own``  61         -69.0
+``u_fields_buffer`` ``slice_front`` to ``fld_data``                          7          -34.1
+``u_stencil.lane_curl_e`` to the lanes' ``stage_half`` and ``stage_base_y``  17         -27.2
+``u_fields_buffer.flushing`` to the entries' clock-gate enables              31         -16.0
+``u_core_reset_sync`` to the fields buffer's read selects and gate           9          -7.4
+four other families                                                          5          -18.6
+===========================================================================  =========  ==========
+
+Each family starts at a few select registers that fan out across the die to hundreds of data registers.
+
+Clean-up
+--------
+
+The clean-up stage (``eco_clean.tcl`` of commit 9f04b64) counted 2,871 markers after each of its passes 0 and 1 (14 and
+12 minutes), on the routing that the ECO had reported with 16,192 after its own pass 1; why the two counts differ
+was not traced. Two minutes into its pass 2 the router stopped with::
+
+    [ERROR DRT-1231] Pin u_stencil.lane_current\[152\]$_DFF_P_/SI does not have access point
+
+and the stage failed, as it was written to. The ECO's own routing already took the wires off the nets of such pins
+and routed again; the clean-up now does the same, at most three attempts (commit 115a664). That changes the stage's
+key, so the stage ran again from its start, with the ECO and every stage before it kept.
