@@ -169,3 +169,33 @@ was not traced. Two minutes into its pass 2 the router stopped with::
 and the stage failed, as it was written to. The ECO's own routing already took the wires off the nets of such pins
 and routed again; the clean-up now does the same, at most three attempts (commit 115a664). That changes the stage's
 key, so the stage ran again from its start, with the ECO and every stage before it kept.
+
+The second run of the stage (commit 115a664, the ECO kept) stopped at the same pin in the same pass, took that
+net's wires off (``5_5_eco_clean      DRT-1231 on 1 nets, routed again without their wires (1)``) and routed again
+from pass 0. Its second attempt counted 5,745 markers after pass 0, twice the first attempt's count on the same
+wires less one net; the cause was not traced. From pass 3 on it repaired:
+
+=====================  =======  =======
+after pass             run 036  run 037
+=====================  =======  =======
+2                      3,635    5,746
+3                      2,342    4,287
+4                      2,089    4,063
+5                      1,979    3,996
+6                      1,853    3,895
+7                      1,793    3,762
+8                      1,702    3,687
+9                      1,679    3,656
+=====================  =======  =======
+
+The 3,656 after pass 9 lie on M2 (756, 453 of them shorts), M3 (335), M4 (788, 507 shorts), M5 (366) and M6 (1,082,
+633 shorts); run 036 ended with M2 and M3 clear and 1,317 on M6. The stage took 93 minutes to its database,
+both attempts together. Its timing on the extraction, from ``5_4_eco.rpt``::
+
+    5_5_eco_clean func setup    -68.0 ps at SS, TNS  -2582.2 ps,   144 endpoints
+    5_5_eco_clean func hold      -0.6 ps at FF, TNS     -0.6 ps,     1 endpoints
+    5_5_eco_clean func 269 pins over the slew limit, 0 over the capacitance limit
+    5_5_eco_clean shift setup      6.0 ps at SS, TNS      0.0 ps,     0 endpoints
+    5_5_eco_clean shift hold      -0.6 ps at FF, TNS     -0.6 ps,     1 endpoints
+
+The final stage wrote ``6_final.odb`` and the GDS.

@@ -23,8 +23,8 @@ nets, extraction for the rest), and overflow means that its incremental routing 
 is the pin trial of its record, from an empty build folder on 4 threads; its WNS, TNS and hold are at global
 routing after the repair hook. Runs 033 and 035 (8 threads, from an empty build folder) give the ECO's own timing on
 the extraction after its routing, and the DRC column the ECO's router markers. Run 036 keeps run 035's stages up to
-the ECO and gives the timing on the extraction after the ECO's clean-up passes, and their router markers. Run 037 (8 threads, from an empty build folder) gives the ECO's own timing on
-the extraction after its routing and the ECO's router markers, as 033 and 035 do; its clean-up stage then stopped.
+the ECO and gives the timing on the extraction after the ECO's clean-up passes, and their router markers. Run 037 (8 threads, from an empty build folder) gives the timing on the
+extraction after the clean-up passes, and their router markers, as 036 does.
 
 ===  =============================================  ==============  ========  ========  =========  ========  =======  ===============
 run  what it decided                                stage reached   WNS (ps)  TNS (ns)  hold (ps)  overflow  DRC      cell area (um2)
@@ -65,5 +65,5 @@ run  what it decided                                stage reached   WNS (ps)  TN
 034  halo-out pins over their drivers               global route    -7.4      -0.01     +2.9       0         n/a      n/a
 035  stack bridges; ECO in box guides               GDS             -34.1     -1.01     +3.5       0         3,635    n/a
 036  ECO clean-up passes; release 1.0               GDS             -34.7     -1.02     +3.5       0         1,679    n/a
-037  kit M6 grid, stepped stacks; RTL fixes         ECO routing     -72.4     -2.79     -0.6       0         16,192   n/a
+037  kit M6 grid, stepped stacks; RTL fixes         GDS             -68.0     -2.58     -0.6       0         3,656    n/a
 ===  =============================================  ==============  ========  ========  =========  ========  =======  ===============
