@@ -77,9 +77,10 @@ $(VIEWS_DIR)/yee_tile_%.lib $(VIEWS_DIR)/yee_tile_%_hold.lib $(VIEWS_DIR)/yee_ti
 
 # The rule report goes with the views whatever its verdict, since it is the record of the three rules on this
 # database; make checks fails on a finding. A report that ends without its verdict line is not handed over.
-$(VIEWS_RULES): $(VIEWS_ODB) scripts/check_rules.tcl
+$(VIEWS_RULES): $(VIEWS_ODB) scripts/check_rules.tcl scripts/kit_tracks.tcl
 	@mkdir -p $(VIEWS_WORK)
-	-CHECK_ODB=$(VIEWS_ODB) openroad -no_init -no_splash -exit scripts/check_rules.tcl \
+	-CHECK_ODB=$(VIEWS_ODB) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 YEE_ROOT=$(CURDIR) \
+		openroad -no_init -no_splash -exit scripts/check_rules.tcl \
 		> $(VIEWS_WORK)/yee_tile_rules.txt 2>&1
 	test $$(grep -cE '^rule \((a|b|c)\): (met|FAIL)' $(VIEWS_WORK)/yee_tile_rules.txt) -eq 3
 	tail -1 $(VIEWS_WORK)/yee_tile_rules.txt | grep -E '^check_rules: (passed|[0-9]+ failures)'
