@@ -583,7 +583,8 @@ foreach hit $blocked {
     lassign $hit layer centre item
     lassign $item name kind x0 y0 x1 y1
     dict set covered "$layer $centre" 1
-    if {[dict incr listed $layer] <= 10} {
+    dict incr listed $layer
+    if {[dict get $listed $layer] <= 10} {
         fail [format "%s of %s on reserved %s track at %s um, shape (%s, %s) to (%s, %s)" $kind $name $layer \
             [um $centre] [um $x0] [um $y0] [um $x1] [um $y1]]
     }
