@@ -4,8 +4,9 @@
 Run 037 is the first build with the reserved tracks of rule (c) on the kit's own M6 grid and with the two RTL changes
 since release 1.0 (the sequencer's hold at the end of a run, commit 774dd94, and the register file's response in
 core reset, commit b166794). A trial checked the new grid from the floorplan to detailed routing first, and then
-``make flow-final`` started from an empty build folder in a clean clone of commit 5196195, 8 threads. The run
-did not finish in this session; it is recorded as far as it went.
+``make flow-final`` started from an empty build folder in a clean clone of commit 5196195, 8 threads. It reached
+detailed routing in its first session, and the ECO, the clean-up, the final stage, the views, the sign-off run and
+the own checks in the next one, with the stages before them kept under their content keys.
 
 Cause: the reserved M6 tracks lay off the kit's grid
 ----------------------------------------------------
@@ -199,3 +200,64 @@ both attempts together. Its timing on the extraction, from ``5_4_eco.rpt``::
     5_5_eco_clean shift hold      -0.6 ps at FF, TNS     -0.6 ps,     1 endpoints
 
 The final stage wrote ``6_final.odb`` and the GDS.
+
+Views and sign-off
+------------------
+
+In the same clone, ``make signoff-run SIGNOFF_ARGS=--record``, ``make views`` and ``make checks``, then ``make
+checks-bad``, ran side by side on the final database. All six timing views pass the model check, and the abstract's
+own check passed (542 M6 and 2,169 M7 obstruction strips). The views' rule report stopped at once: its recipe gave
+``check_rules.tcl`` neither ``PLATFORM_DIR`` nor ``YEE_ROOT``, which the report needs since it reads the kit's track
+grids; the recipe passes both now.
+
+``signoff run`` (closing lines in ``runs/037-signoff.txt``) ends in SIGNOFF OPEN: 23 checks pass, and routing, DRC,
+LVS, slack and electrical fail, each on the open-item list (whose texts were still run 036's at the time; the
+verdict reads only the items). The record check wrote the run's figures to ``runs/signoff.csv``.
+
+=================================  ==========================  ==========================
+sign-off                           run 036                     run 037
+=================================  ==========================  ==========================
+routing rule findings              1,697, and 740 shorts       787, and 328 shorts
+DRC, judged rules that break       12 of 15 (M5 bends 794)     8 of 11 (M5 bends 156)
+LVS shorts between nets            38 (one joins VDD and VSS)  62 (one joins VDD and VSS)
+setup at SS, functional            -33.0 ps, 87 endpoints      -68.0 ps, 138 endpoints
+output setup at SS (``fld_data``)  -13.3 ps, 5 outputs         -36.6 ps, 7 outputs
+hold                               met (+3.45 ps at FF)        -0.6 ps at FF, 1 endpoint
+slew pins at SS, TT, FF            346, 240, 276               188, 117, 188
+static IR drop, VSS and VDD        2.07%, 1.76%                2.39%, 1.89%
+clocks                             pass (port skew 38.7 ps)    pass (port skew 33.1 ps)
+=================================  ==========================  ==========================
+
+The DRC deck ran on 157 of the die's 784 windows, as the sign-off samples them. Its findings lie mostly beside the
+register files (x = 138 to 164 um) and at x = 259 to 292 um near the north edge. The worst slew pins are the scan
+enables of the fields buffer's clock-gate copies (452 ps at SS against 320 ps). The one hold miss is a memory input
+(``u_ram_auxz1`` ``wd_in[33]``, -0.6 ps at FF), the family that the ECO's second round left at -29.4 ps in its
+estimate.
+
+The own checks of ``make checks`` passed on scan shift (16 chains, 25,022 flops), the four-state reset check, the
+clock check (clk skew 70.4 ps and insertion at most 315.5 ps at SS, 59.8 and 256.0 ps at TT, 54.9 and 225.8 ps at
+FF; estimates, since the memories' views are typical only), the SLVT share (12.3% of 115,406 standard cells) and
+the starting utilization (52.07%), and failed on rule (a): 832 trunk segments on M1 to M5 away from the pins and 4
+trunk shapes closer than double spacing.
+
+``make checks-bad`` failed on the rule report's bad input for rule (c), 3 um of ``cur_ready`` on a reserved M7
+track: the report read rule (c) as met. The report found the shape, but tested the dictionary that ``dict incr``
+returns, rather than the layer's count, against 10, as a string, so that it listed no shape on a reserved track
+while a layer had ten or fewer; only a layer with more than ten failed. The fault came in with commit f095c1e and is
+mended in commit a5b0e7a. With it, ``make check-rules-bad`` passes, and ``make check-rules`` and the views' rule
+report (again after commit 51c68df, which gives the recipe the kit's folder) still meet rule (c) on the final database
+(excerpt in ``runs/037-rules.txt``). The earlier reports of this record that meet rule (c), on the trial's
+floorplan database and on the routed database before the ECO, ran with the fault and would not have listed up to ten
+shapes a layer on reserved tracks; they were not run again.
+
+Next causes
+-----------
+
+* Setup: the failing families above start at a few select registers (``part_half_e``, ``lane_slab``, the halo
+  output's ``read_select``, the fields buffer's ``flushing``) whose nets cross the die; the lanes are also clocked
+  about 60 ps before the stencil's registers. Copies of those registers next to their loads, or useful skew on the
+  lanes' leaves, are the candidates; neither is tried here.
+* Routing: the clean-up's second attempt began from twice the first attempt's markers and ended with 3,656, against
+  run 036's 1,679 from a restart-free ECO. The DRT-1231 stops of both the ECO and the clean-up are on scan or
+  control pins next to cells that the ECO moved in; where a stop can be foreseen was not studied.
+* Hold: one memory input misses by 0.6 ps at FF; the ECO's second round left that family in its own estimate.
