@@ -132,9 +132,26 @@ $(FLOW_STAMPS)/route.done: $(FLOW_STAMPS)/route.key
 $(FLOW_STAMPS)/eco.key: FORCE | $(FLOW_STAMPS)/route.done
 	$(call flow_key,$(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc flow/constraints/yee_tile_func.sdc \
 		flow/constraints/yee_tile_shift.sdc flow/scripts/padding.tcl flow/scripts/global_route_pre.tcl \
-		flow/scripts/eco_timing.tcl flow/scripts/eco_repair.tcl flow/scripts/spef_drop_nets.py,$(FLOW_CLEAN_VARS))
+		flow/scripts/eco_timing.tcl flow/scripts/eco_repair.tcl flow/scripts/eco_route.tcl \
+		flow/scripts/spef_drop_nets.py,$(FLOW_CLEAN_VARS))
 
 FLOW_ECO_TIMING = $(FLOW_ORFS) run RUN_SCRIPT=$(abspath flow/scripts/eco_timing.tcl)
+
+# Detailed routing of an ECO database (eco_route.tcl), each attempt in a session of its own: an attempt that stops on
+# a pin without access writes <stage>_retry<attempt>.odb, and the next attempt routes that. Arguments: the database,
+# the stage, the configuration variable that gives its last pass, 1 to place fillers after routing.
+define flow_eco_route
+	rm -f $(FLOW_RESULTS)/$(2).odb $(FLOW_RESULTS)/$(2)_retry*.odb
+	input=$(1); for attempt in 1 2 3; do \
+		$(FLOW_ORFS) run RUN_SCRIPT=$(abspath flow/scripts/eco_route.tcl) RUN_LOG_NAME_STEM=$(2)_attempt$$attempt \
+			YEE_ROUTE_IN=$$input YEE_ROUTE_STAGE=$(2) YEE_ROUTE_END_VAR=$(3) YEE_ROUTE_FILL=$(4) \
+			YEE_ROUTE_ATTEMPT=$$attempt || exit 1; \
+		if [ -f $(FLOW_RESULTS)/$(2).odb ]; then break; fi; \
+		input=$(2)_retry$$attempt.odb; \
+		if [ ! -f $(FLOW_RESULTS)/$$input ]; then echo "flow: $(2): attempt $$attempt wrote no database"; exit 1; fi; \
+	done; \
+	test -f $(FLOW_RESULTS)/$(2).odb
+endef
 
 $(FLOW_STAMPS)/eco.done: $(FLOW_STAMPS)/eco.key
 	rm -f $(FLOW_REPORTS)/5_4_eco.rpt $(FLOW_RESULTS)/5_4_eco.odb
@@ -143,6 +160,7 @@ $(FLOW_STAMPS)/eco.done: $(FLOW_STAMPS)/eco.key
 	$(FLOW_ECO_TIMING) ECO_ODB=5_route.odb ECO_SPEF=5_4_eco_before.spef ECO_EXTRACT=0 ECO_MODE=shift \
 		RUN_LOG_NAME_STEM=5_4_eco_before_shift
 	$(FLOW_ORFS) run RUN_SCRIPT=$(abspath flow/scripts/eco_repair.tcl) RUN_LOG_NAME_STEM=5_4_eco
+	$(call flow_eco_route,5_4_eco_repaired.odb,5_4_eco,YEE_ECO_ROUTE_END_ITERATION,1)
 	cp $(FLOW_RESULTS)/5_route.sdc $(FLOW_RESULTS)/5_4_eco.sdc
 	$(FLOW_ECO_TIMING) ECO_ODB=5_4_eco.odb ECO_SPEF=5_4_eco.spef ECO_EXTRACT=0 ECO_MODE=func \
 		RUN_LOG_NAME_STEM=5_4_eco_after_func
@@ -151,16 +169,16 @@ $(FLOW_STAMPS)/eco.done: $(FLOW_STAMPS)/eco.key
 	cat $(FLOW_REPORTS)/5_4_eco.rpt
 	touch $@
 
-# Clean-up passes of the router on the ECO's routed database (eco_clean.tcl), then the timing of both modes on its
+# Clean-up passes of the router on the ECO's routed database (eco_route.tcl), then the timing of both modes on its
 # extraction. Its lines go to 5_4_eco.rpt after the ECO's own.
 $(FLOW_STAMPS)/clean.key: FORCE | $(FLOW_STAMPS)/eco.done
 	$(call flow_key,$(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_4_eco.sdc flow/constraints/yee_tile_func.sdc \
-		flow/constraints/yee_tile_shift.sdc flow/scripts/eco_timing.tcl flow/scripts/eco_clean.tcl,$(FLOW_FINAL_VARS))
+		flow/constraints/yee_tile_shift.sdc flow/scripts/eco_timing.tcl flow/scripts/eco_route.tcl,$(FLOW_FINAL_VARS))
 
 $(FLOW_STAMPS)/clean.done: $(FLOW_STAMPS)/clean.key
 	rm -f $(FLOW_RESULTS)/5_5_eco_clean.odb
 	sed -i '/^5_5_eco_clean /d' $(FLOW_REPORTS)/5_4_eco.rpt
-	$(FLOW_ORFS) run RUN_SCRIPT=$(abspath flow/scripts/eco_clean.tcl) RUN_LOG_NAME_STEM=5_5_eco_clean
+	$(call flow_eco_route,5_4_eco.odb,5_5_eco_clean,YEE_ECO_CLEAN_END_ITERATION,0)
 	cp $(FLOW_RESULTS)/5_4_eco.sdc $(FLOW_RESULTS)/5_5_eco_clean.sdc
 	$(FLOW_ECO_TIMING) ECO_ODB=5_5_eco_clean.odb ECO_SPEF=5_5_eco_clean.spef ECO_EXTRACT=0 ECO_MODE=func \
 		RUN_LOG_NAME_STEM=5_5_eco_clean_func

@@ -4,6 +4,16 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/5_route.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
+# The placement estimate falls short of this design's extraction. On run 037's ECO database the extracted wire
+# capacitance of the nets that the estimate put at 5 to 10, 10 to 20 and 20 to 40 fF was 1.23, 1.37 and 1.24 times
+# the estimate's in sum (7,003, 6,625 and 492 nets), and their resistance about the same. Repair estimates the nets
+# that it changes with the platform's signal wire at 1.3 times its capacitance.
+set input [open $::env(PLATFORM_DIR)/setRC.tcl]
+if {![regexp -line {^set_wire_rc -signal -resistance (\S+) -capacitance (\S+)$} [read $input] line wire_r wire_c]} {
+    utl::error FLW 976 "no signal wire in the platform's setRC.tcl"
+}
+close $input
+set_wire_rc -signal -resistance $wire_r -capacitance [expr {1.3 * $wire_c}]
 set block [ord::get_db_block]
 
 set summary [open $::env(REPORTS_DIR)/5_4_eco.rpt a]
@@ -204,17 +214,32 @@ proc changed_nets {moved} {
     return $dirty
 }
 
-# Parasitics for the next round: the placement estimate for the nets routed again, the extraction for the rest.
+# Parasitics for the next round: the placement estimate for the nets routed again, the extraction for the rest, in
+# one SPEF for each corner (spef_drop_nets.py), since a second read_spef replaces the first one's parasitics and a
+# net that the SPEF read lacks has no wire at all. Until run 037 the ECO read the extraction without the changed nets
+# after its estimate, so that every changed net was timed with its pins' capacitance alone: the second round's figures
+# read setup +0.8 ps and hold -29.4 ps, the routed database -72.4 ps and -0.6 ps.
 proc changed_parasitics {names} {
     global before_spef
     set list_file $::env(RESULTS_DIR)/5_4_eco_changed_nets.txt
     set output [open $list_file w]
     puts $output [join $names \n]
     close $output
-    set kept_spef $::env(RESULTS_DIR)/5_4_eco_kept.spef
-    exec python3 $::env(YEE_ROOT)/flow/scripts/spef_drop_nets.py $before_spef $list_file $kept_spef >@ stdout
-    estimate_parasitics -placement
-    read_parasitics $kept_spef
+    set estimate $::env(RESULTS_DIR)/5_4_eco_estimate.spef
+    foreach corner $::env(CORNERS) {
+        file delete -force [file rootname $estimate]_$corner.spef
+    }
+    estimate_parasitics -placement -spef_file $estimate
+    foreach corner $::env(CORNERS) {
+        set corner_estimate [file rootname $estimate]_$corner.spef
+        if {![file exists $corner_estimate]} {
+            utl::error FLW 975 "no placement estimate $corner_estimate"
+        }
+        set merged $::env(RESULTS_DIR)/5_4_eco_kept_$corner.spef
+        exec python3 $::env(YEE_ROOT)/flow/scripts/spef_drop_nets.py $before_spef $list_file $corner_estimate $merged \
+            >@ stdout
+        read_spef -corner $corner $merged
+    }
 }
 
 # Guides of the changed nets: one box over the net's cells and ports, two gcells wider on each side, on every routing
@@ -294,27 +319,33 @@ repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
 # hold endpoints that the repair leaves
 # Repair can give up on the scan inputs of the APB chain, whose hold uncertainty is 120 ps (RSZ-0064): after the tree
-# it left them with three buffers each and 60 to 70 ps short. Each endpoint still under the margin gets buffers right
-# in front of its pin, one at a time, while its setup slack stays above 50 ps, about two buffers at SS. The endpoints
-# are listed first, because the timer's paths do not outlive a change to the netlist.
-set hold_margin $::env(HOLD_SLACK_MARGIN)
-set short {}
-foreach path [find_timing_paths -path_delay min -sort_by_slack -group_path_count 100000 -endpoint_path_count 1 \
-        -slack_max $hold_margin] {
-    lappend short [get_property $path endpoint]
-}
-set delayed 0
-foreach pin $short {
-    for {set count 0} {$count < 12} {incr count} {
-        if {[get_property $pin slack_min] >= $hold_margin || [get_property $pin slack_max] < 50} {
-            break
-        }
-        incr delayed
-        insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $pin -buffer_name eco_hold_$delayed \
-            -net_name eco_hold_net_$delayed
+# it left them with three buffers each and 60 to 70 ps short. In run 037's second round it left 37 memory inputs at
+# up to -29.4 ps, the worst of them u_ram_auxz1's wd_in[33], which sign-off then read at -0.6 ps. Each endpoint still
+# under the margin gets buffers right in front of its pin, one at a time, while its setup slack stays above 50 ps,
+# about two buffers at SS. The endpoints are listed first, because the timer's paths do not outlive a change to the
+# netlist. Buffer names carry the round, so that the second round's do not repeat the first's.
+proc hold_buffers {round} {
+    set hold_margin $::env(HOLD_SLACK_MARGIN)
+    set short {}
+    foreach path [find_timing_paths -path_delay min -sort_by_slack -group_path_count 100000 -endpoint_path_count 1 \
+            -slack_max $hold_margin] {
+        lappend short [get_property $path endpoint]
     }
+    set delayed 0
+    foreach pin $short {
+        for {set count 0} {$count < 12} {incr count} {
+            if {[get_property $pin slack_min] >= $hold_margin || [get_property $pin slack_max] < 50} {
+                break
+            }
+            incr delayed
+            insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $pin -buffer_name eco_hold_${round}_$delayed \
+                -net_name eco_hold_net_${round}_$delayed
+        }
+    }
+    note [format "%-18s %d buffers in front of %d hold endpoints that repair_timing left" $round $delayed \
+        [llength $short]]
 }
-note "repair             $delayed buffers in front of hold endpoints that repair_timing left"
+hold_buffers round1
 
 set moved [legalize round1 [changed_cells round1]]
 set dirty [changed_nets $moved]
@@ -339,6 +370,7 @@ foreach {kind margin} [list -setup $::env(SETUP_SLACK_MARGIN) -hold $::env(HOLD_
         note "round2             repair_timing $kind stopped: $message"
     }
 }
+hold_buffers round2
 set moved [legalize round2 [changed_cells round2]]
 set dirty2 [changed_nets $moved]
 set unrouted [unroute $block [dict keys $dirty2]]
@@ -366,50 +398,6 @@ if {[env_var_equals YEE_ECO_STUDY 1]} {
     exit
 }
 
-# detailed routing
-# The router can stop with DRT-1231 (a pin without an access point) on a net that the repair did not touch, next to a
-# cell that moved in beside it. Those nets lose their wires as well, and the router runs again.
-set route_log $::env(LOG_DIR)/5_4_eco_route.log
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
-    -droute_end_iter $::env(YEE_ECO_ROUTE_END_ITERATION) -verbose 1]
-for {set attempt 1} {1} {incr attempt} {
-    if {![catch {tee -file $route_log [list detailed_route {*}$route_args]} message]} {
-        break
-    }
-    set input [open $route_log]
-    set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} [read $input]]
-    close $input
-    set nets {}
-    foreach {line pin} $pins {
-        set slash [string last / $pin]
-        set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-        if {$inst eq "NULL"} {
-            continue
-        }
-        set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
-        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-            lappend nets [[$iterm getNet] getName]
-        }
-    }
-    if {$attempt == 3 || ![llength $nets]} {
-        utl::error FLW 970 "ECO detailed routing failed ($message)"
-    }
-    note "routing            DRT-1231 on [llength $nets] nets, routed again without their wires ([unroute $block $nets])"
-}
-check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
-
-# fill and supplies
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-write_db $::env(RESULTS_DIR)/5_4_eco.odb
-note "5_4_eco            [markers $::env(REPORTS_DIR)/5_4_eco_drc.rpt] router markers"
-
-# extracted parasitics of the new routing, for this view and the timing of both modes
-set after_spef $::env(RESULTS_DIR)/5_4_eco.spef
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $after_spef
-read_parasitics $after_spef
-figures "5_4_eco flow"
+# The database with its changed nets open and their guides; eco_route.tcl routes it in a session of its own.
+write_db $::env(RESULTS_DIR)/5_4_eco_repaired.odb
 close $summary
