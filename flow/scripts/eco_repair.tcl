@@ -327,8 +327,8 @@ repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 proc hold_buffers {round} {
     set hold_margin $::env(HOLD_SLACK_MARGIN)
     set short {}
-    foreach path [find_timing_paths -path_delay min -sort_by_slack -group_path_count 100000 -endpoint_path_count 1 \
-            -slack_max $hold_margin] {
+    foreach path [find_timing_paths -path_delay min -corner fast -sort_by_slack -group_path_count 100000 \
+            -endpoint_path_count 1 -slack_max $hold_margin] {
         lappend short [get_property $path endpoint]
     }
     set delayed 0
@@ -344,6 +344,7 @@ proc hold_buffers {round} {
     }
     note [format "%-18s %d buffers in front of %d hold endpoints that repair_timing left" $round $delayed \
         [llength $short]]
+    return $delayed
 }
 hold_buffers round1
 
@@ -378,6 +379,21 @@ note "routing            [dict size $dirty2] nets changed ($unrouted had wires)"
 set dirty [dict merge $dirty $dirty2]
 changed_parasitics [dict keys $dirty]
 figures "round2 placed"
+
+# hold after legalization
+# repair_timing reads some hold endpoints as met that the estimate of the legalized cells then puts under the margin:
+# after both rounds of run 037 and of run 038's first try, u_ram_auxz1's wd_in[33] was at -0.6 ps and eleven other
+# memory inputs under 10 ps. Those endpoints get their buffers on this estimate, and one more legalization.
+snapshot
+if {[hold_buffers round3]} {
+    set moved [legalize round3 [changed_cells round3]]
+    set dirty3 [changed_nets $moved]
+    set unrouted [unroute $block [dict keys $dirty3]]
+    note "routing            [dict size $dirty3] nets changed ($unrouted had wires)"
+    set dirty [dict merge $dirty $dirty3]
+    changed_parasitics [dict keys $dirty]
+    figures "round3 placed"
+}
 box_guides [dict keys $dirty]
 
 set open 0
