@@ -171,19 +171,31 @@ $(FLOW_STAMPS)/eco.done: $(FLOW_STAMPS)/eco.key
 
 # Clean-up passes of the router on the ECO's routed database (eco_route.tcl), then the timing of both modes on its
 # extraction. Its lines go to 5_4_eco.rpt after the ECO's own.
+# FLOW_ECO_CLEAN=0 leaves the clean-up passes out, and the final stage takes the ECO's routed database as it stands.
+# Run 038 was finished so, after its clean-up stopped on DRT-1231 in pass 2 of two attempts (run 038 record).
+FLOW_ECO_CLEAN ?= 1
+
 $(FLOW_STAMPS)/clean.key: FORCE | $(FLOW_STAMPS)/eco.done
 	$(call flow_key,$(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_4_eco.sdc flow/constraints/yee_tile_func.sdc \
-		flow/constraints/yee_tile_shift.sdc flow/scripts/eco_timing.tcl flow/scripts/eco_route.tcl,$(FLOW_FINAL_VARS))
+		flow/constraints/yee_tile_shift.sdc flow/scripts/eco_timing.tcl flow/scripts/eco_route.tcl,$(FLOW_FINAL_VARS),\
+		echo 'clean-up passes $(FLOW_ECO_CLEAN)';)
 
 $(FLOW_STAMPS)/clean.done: $(FLOW_STAMPS)/clean.key
 	rm -f $(FLOW_RESULTS)/5_5_eco_clean.odb
 	sed -i '/^5_5_eco_clean /d' $(FLOW_REPORTS)/5_4_eco.rpt
-	$(call flow_eco_route,5_4_eco.odb,5_5_eco_clean,YEE_ECO_CLEAN_END_ITERATION,0)
 	cp $(FLOW_RESULTS)/5_4_eco.sdc $(FLOW_RESULTS)/5_5_eco_clean.sdc
+ifeq ($(FLOW_ECO_CLEAN),0)
+	cp $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_5_eco_clean.odb
+	cp $(FLOW_RESULTS)/5_4_eco.spef $(FLOW_RESULTS)/5_5_eco_clean.spef
+	echo "5_5_eco_clean      left out (FLOW_ECO_CLEAN=0), the ECO's routed database as it stands" \
+		>> $(FLOW_REPORTS)/5_4_eco.rpt
+else
+	$(call flow_eco_route,5_4_eco.odb,5_5_eco_clean,YEE_ECO_CLEAN_END_ITERATION,0)
 	$(FLOW_ECO_TIMING) ECO_ODB=5_5_eco_clean.odb ECO_SPEF=5_5_eco_clean.spef ECO_EXTRACT=0 ECO_MODE=func \
 		RUN_LOG_NAME_STEM=5_5_eco_clean_func
 	$(FLOW_ECO_TIMING) ECO_ODB=5_5_eco_clean.odb ECO_SPEF=5_5_eco_clean.spef ECO_EXTRACT=0 ECO_MODE=shift \
 		RUN_LOG_NAME_STEM=5_5_eco_clean_shift
+endif
 	cat $(FLOW_REPORTS)/5_4_eco.rpt
 	touch $@
 
