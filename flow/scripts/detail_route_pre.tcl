@@ -2,7 +2,7 @@
 
 # ORFS sources this hook inside a procedure, so the variables that the procedures below share are made global.
 global dbu row_height bucket_width pad_buckets gcell across along removed segments placed \
-    tracks refusals column_xs column_half yee_trunk_keepouts yee_gcell_pattern_y
+    tracks m7_tracks refusals column_xs column_ys column_half join_reach yee_trunk_keepouts yee_gcell_pattern_y
 
 # A clock net that drives no register or memory clock pin directly is above the leaf level, as the global router
 # defines it when it keeps those nets on M6 and M7. They get the double-spacing rule only now. Given to the global
@@ -49,28 +49,63 @@ if {![llength $trunk_nets]} {
 # The grid's stack pads on M6 block the two tracks beside each rail for a double-spaced wire, and the router, which
 # spaces wires from fixed shapes by the layer's own rule, takes those tracks and then drops the trunk to M5 at each
 # pad (runs 024 and 027). So each trunk net's M6 run is cut into pieces, one per strap column that it crosses, and
-# each piece gets one free track whose rail loses the stacks in the piece's reach. Neighbouring pieces alternate
-# between two gcell rows joined on M7.
+# each piece gets one track that the trunk may use beside the reserved tracks, and the stacks whose pads lie in the
+# piece's reach on that track lose their upper levels. Neighbouring pieces alternate between gcell rows joined on M7.
 set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
 set m6 [$tech findLayer M6]
 set m7 [$tech findLayer M7]
 set plan_start [clock seconds]
 
-# free M6 tracks
-set reserved {}
-foreach obstruction [$block getObstructions] {
-    set box [$obstruction getBBox]
-    if {[$box getTechLayer] eq $m6} {
-        lappend reserved [expr {([$box yMin] + [$box yMax]) / 2}]
+# trunk tracks on M6 and M7
+# A double-spaced trunk wire keeps its spacing from a reserved track's obstruction as from any other shape, so only a
+# track at least a wire half width, double spacing and the obstruction's half width from every reserved centre can
+# carry it: on the kit's grid, the middle track of each group of four. The router never used the tracks beside a
+# reserved one, and a plan that chose them left standing the pads on or beside the middle tracks, under which the
+# trunk dropped to M4 (run 037).
+proc yee_trunk_tracks {layer} {
+    set block [ord::get_db_block]
+    set die [$block getDieArea]
+    set horizontal [expr {[$layer getDirection] eq "HORIZONTAL"}]
+    set reserved {}
+    set half 0
+    foreach obstruction [$block getObstructions] {
+        set box [$obstruction getBBox]
+        if {[$box getTechLayer] ne $layer} {
+            continue
+        }
+        if {$horizontal && [$box getDX] >= [$die dx]} {
+            lappend reserved [expr {([$box yMin] + [$box yMax]) / 2}]
+            set half [expr {max($half, [$box getDY] / 2)}]
+        } elseif {!$horizontal && [$box getDY] >= [$die dy]} {
+            lappend reserved [expr {([$box xMin] + [$box xMax]) / 2}]
+            set half [expr {max($half, [$box getDX] / 2)}]
+        }
     }
-}
-set tracks {}
-foreach y [lsort -integer -unique [[$block findTrackGrid $m6] getGridY]] {
-    if {[lsearch -exact -integer $reserved $y] < 0} {
-        lappend tracks $y
+    set reserved [lsort -integer -unique $reserved]
+    set clearance [expr {$half + 2 * [$layer getSpacing] + [$layer getWidth] / 2}]
+    set grid [$block findTrackGrid $layer]
+    set legal {}
+    foreach t [lsort -integer -unique [expr {$horizontal ? [$grid getGridY] : [$grid getGridX]}]] {
+        set index [lsearch -sorted -integer -bisect $reserved $t]
+        set nearest Inf
+        foreach r [lrange $reserved [expr {max(0, $index)}] [expr {$index + 1}]] {
+            set nearest [expr {min($nearest, abs($t - $r))}]
+        }
+        if {$nearest >= $clearance} {
+            lappend legal $t
+        }
     }
+    utl::report "yee_tile: trunk spans: [llength $legal] [$layer getName] tracks at\
+        [format %.3f [expr {double($clearance) / [$block getDbUnitsPerMicron]}]] um or more from [llength $reserved]\
+        reserved ones"
+    if {![llength $legal]} {
+        utl::error FLW 954 "no [$layer getName] track keeps double spacing from the reserved tracks"
+    }
+    return $legal
 }
+set tracks [yee_trunk_tracks $m6]
+set m7_tracks [yee_trunk_tracks $m7]
 
 # grid stacks by their M6 pad
 # A stack is removable when it stands on an M2 rail of its own net and no M7 bridge leads to it: a bridged stack
@@ -158,6 +193,21 @@ proc yee_pads_near {x0 x1} {
     }
     return $found
 }
+
+# stack columns on M7, by the stacks' V6 vias
+set column_ys {}
+foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach sbox [$swire getWires] {
+            if {[$sbox isVia] && [$sbox getBlockVia] ne "NULL" && [string match via6_7_* [[$sbox getBlockVia] getName]]} {
+                lassign [$sbox getViaXY] x y
+                dict lappend column_ys $x $y
+            }
+        }
+    }
+}
+set column_xs [lsort -integer [dict keys $column_ys]]
+set column_half [expr {round(0.100 * $dbu)}]
 
 # spans: each trunk net's M6 guides, merged along a gcell row
 set gcell_grid [$block getGCellGrid]
@@ -278,6 +328,43 @@ proc yee_piece_track {x0 x1 y0 y1} {
     return $best
 }
 
+# M7 joins
+# Neighbouring pieces in different gcell rows meet on M7 in the gcell where they overlap. The join is counted as
+# blocked unless that gcell holds a legal M7 track clear of the stack columns' keep-outs, with double spacing, over
+# the rows that it crosses.
+set join_reach [expr {$column_half + 2 * [$m7 getSpacing] + [$m7 getWidth] / 2}]
+proc yee_join_clear {x0 y0 y1} {
+    global gcell m7_tracks column_xs column_ys join_reach
+    set first [lsearch -sorted -integer -bisect $m7_tracks $x0]
+    foreach t [lrange $m7_tracks [expr {max(0, $first)}] end] {
+        if {$t < $x0} {
+            continue
+        }
+        if {$t >= $x0 + $gcell} {
+            break
+        }
+        set clear 1
+        set index [lsearch -sorted -integer -bisect $column_xs [expr {$t - $join_reach}]]
+        foreach x [lrange $column_xs [expr {max(0, $index)}] end] {
+            if {$x >= $t + $join_reach} {
+                break
+            }
+            if {abs($x - $t) >= $join_reach} {
+                continue
+            }
+            foreach y [dict get $column_ys $x] {
+                if {$y > $y0 - $join_reach && $y < $y1 + $join_reach} {
+                    set clear 0
+                }
+            }
+        }
+        if {$clear} {
+            return 1
+        }
+    }
+    return 0
+}
+
 # pieces of a span: one per crossing of a column of pads (a VDD and a VSS strap 0.256 um apart, or the 1.024 um
 # lattice over a register file), cut at the gcell midway between crossings
 proc yee_span_pieces {x0 y0 x1 y1} {
@@ -310,11 +397,14 @@ proc yee_span_pieces {x0 y0 x1 y1} {
 
 # plan, longest spans first
 # Each span is tried with its odd pieces above and below its own row, and keeps the side that leaves fewer pieces
-# without a track, then removes fewer stacks. A piece off its preferred row costs as much as 1.5 stacks.
+# without a track, then removes fewer stacks. A piece off its preferred row costs as much as 1.5 stacks, and 3 stacks
+# two rows from its span's row. The rows two away serve the top nets of the tree, which run side by side at y = 69
+# to 70 um: with two legal tracks a row, 12 of their pieces found no track within one row.
 set die [$block getDieArea]
 set plan {}
 set unresolved 0
 set jogs 0
+set blocked_joins 0
 foreach span [lsort -decreasing -integer -command {apply {{a b} {
         expr {([lindex $a 3] - [lindex $a 2]) - ([lindex $b 3] - [lindex $b 2])}}}} $spans] {
     lassign $span name y0 x0 x1 y1
@@ -330,7 +420,8 @@ foreach span [lsort -decreasing -integer -command {apply {{a b} {
             lassign $piece px0 px1
             set preferred [expr {[llength $result] % 2 ? $y0 + $side * $gcell : $y0}]
             set best ""
-            foreach band [list $preferred $y0 [expr {$y0 + $gcell}] [expr {$y0 - $gcell}]] {
+            foreach band [list $preferred $y0 [expr {$y0 + $gcell}] [expr {$y0 - $gcell}] [expr {$y0 + 2 * $gcell}] \
+                    [expr {$y0 - 2 * $gcell}]] {
                 if {$band == $previous || $band < [$die yMin] || $band + $gcell > [$die yMax]} {
                     continue
                 }
@@ -339,7 +430,7 @@ foreach span [lsort -decreasing -integer -command {apply {{a b} {
                     continue
                 }
                 if {$band != $preferred} {
-                    lset candidate 0 [expr {[lindex $candidate 0] + 1500}]
+                    lset candidate 0 [expr {[lindex $candidate 0] + 1500 * max(1, abs($band - $y0) / $gcell)}]
                 }
                 if {$best eq "" || [lindex $candidate 0] < [lindex $best 0]} {
                     set best [list {*}$candidate $band]
@@ -370,14 +461,19 @@ foreach span [lsort -decreasing -integer -command {apply {{a b} {
     lassign $choice - side result removed placed misses
     incr unresolved $misses
     for {set i 1} {$i < [llength $result]} {incr i} {
-        if {[lindex $result $i 2] != [lindex $result $i-1 2]} {
+        lassign [lindex $result $i] px0 - band0 band1
+        set before [lindex $result $i-1 2]
+        if {$band0 != $before} {
             incr jogs
+            if {![yee_join_clear $px0 [expr {min($band0, $before)}] [expr {max($band1, $before + $gcell)}]]} {
+                incr blocked_joins
+            }
         }
     }
     lappend plan [list $name $y0 $x0 $x1 $y1 $side $result]
 }
-utl::report "yee_tile: trunk spans: [llength $spans] spans, $jogs jogs, [dict size $removed] stacks to remove,\
-    $unresolved pieces without a clear track"
+utl::report "yee_tile: trunk spans: [llength $spans] spans, $jogs jogs ($blocked_joins without a clear M7 track),\
+    [dict size $removed] stacks to remove, $unresolved pieces without a clear track"
 utl::report "yee_tile: trunk spans: track choices refused for a $refusals"
 set listing [open $::env(REPORTS_DIR)/5_2_route_trunk_plan.txt w]
 foreach item $plan {
@@ -519,20 +615,6 @@ if {$::env(YEE_TRUNK_KEEPOUTS)} {
 # spaces the trunk from them by the layer's own rule and then leaves M7 at the pads. Within the trunk's M7 guides, an
 # M7 obstruction 0.2 um wide on each column keeps the trunk's vertical edges 0.15 um or more off it.
 if {$::env(YEE_TRUNK_COLUMNS)} {
-    set column_ys {}
-    foreach net_name {VDD VSS} {
-        foreach swire [[$block findNet $net_name] getSWires] {
-            foreach sbox [$swire getWires] {
-                if {[$sbox isVia] && [$sbox getBlockVia] ne "NULL" && \
-                        [string match via6_7_* [[$sbox getBlockVia] getName]]} {
-                    lassign [$sbox getViaXY] x y
-                    dict lappend column_ys $x $y
-                }
-            }
-        }
-    }
-    set column_xs [lsort -integer [dict keys $column_ys]]
-    set column_half [expr {round(0.100 * $dbu)}]
     set column_reach [expr {round(0.600 * $dbu)}]
 
     # Side steps: an M7 guide that the keep-outs leave with less than 0.25 um free gets the neighbouring gcell column
