@@ -24,7 +24,11 @@ is the pin trial of its record, from an empty build folder on 4 threads; its WNS
 routing after the repair hook. Runs 033 and 035 (8 threads, from an empty build folder) give the ECO's own timing on
 the extraction after its routing, and the DRC column the ECO's router markers. Run 036 keeps run 035's stages up to
 the ECO and gives the timing on the extraction after the ECO's clean-up passes, and their router markers. Run 037 (8 threads, from an empty build folder) gives the timing on the
-extraction after the clean-up passes, and their router markers, as 036 does.
+extraction after the clean-up passes, and their router markers, as 036 does; its count comes from a second router run
+in the same session, which counts the first one's markers again, and the same database counts 783 in a session of its
+own (run 038 record). Run 038 keeps run 037's stages up to detailed routing and gives the same figures after its own
+ECO, whose clean-up passes were left out. Run 039 routes the clock nets alone on run 037's clock-tree database as 029
+does, with the middle-track plan; its DRC is the router's count after pass 3.
 
 ===  =============================================  ==============  ========  ========  =========  ========  =======  ===============
 run  what it decided                                stage reached   WNS (ps)  TNS (ns)  hold (ps)  overflow  DRC      cell area (um2)
@@ -66,4 +70,6 @@ run  what it decided                                stage reached   WNS (ps)  TN
 035  stack bridges; ECO in box guides               GDS             -34.1     -1.01     +3.5       0         3,635    n/a
 036  ECO clean-up passes; release 1.0               GDS             -34.7     -1.02     +3.5       0         1,679    n/a
 037  kit M6 grid, stepped stacks; RTL fixes         GDS             -68.0     -2.58     -0.6       0         3,656    n/a
+038  ECO estimate, own-session routing              GDS             -57.3     -0.99     +3.2       0         3,194    n/a
+039  trunk plan on the middle M6 tracks             trunk alone     n/a       n/a       n/a        n/a       22       n/a
 ===  =============================================  ==============  ========  ========  =========  ========  =======  ===============
