@@ -6,8 +6,8 @@ Integration notes
 see the same clock and the same port timing. The ports, beats and registers are specified in the interface
 description. This page gives what the chip must do around them.
 
-The clock figures below come from run 037 and its hand-off views, and the risks from run 036, the build of release
-1.0. The model-check results in section Timing model are still run 018's; run 037's six views pass the same check,
+The clock figures below come from run 038 and its hand-off views, and the risks from run 036, the build of release
+1.0. The model-check results in section Timing model are still run 018's; run 038's six views pass the same check,
 but their per-port differences were not tabled again. Other figures come from run 018 and its views unless a
 section names another run. No run is signed off (see the README). Where a
 figure will move with the next database, the text says which view to take it from.
@@ -187,7 +187,7 @@ run at any ratio, each at most its rated frequency, and ``pclk`` may stop while 
 is high. Every port delay of the tile (360 ps to the particle engine, 450 ps to the router, 2.0 ns on APB) counts from
 the tile's own mean register arrival of that clock, not from its pin.
 
-The views of run 037 give these figures, nominal and extracted, counted from the pins; all six of its views pass
+The views of run 038 give these figures, nominal and extracted, counted from the pins; all six of its views pass
 the model check. The earliest and latest
 register arrivals are the setup view's ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs (rising edge),
 which the chip's tree builder reads. The mean register arrival is the reference of every port delay, from the port
@@ -202,30 +202,30 @@ timing that ``make views`` writes beside the model check (``work/yee_tile_<corne
      - ``clk`` mean (ps)
      - ``pclk`` mean (ps)
    * - SS
-     - 223.3
-     - 303.5
-     - 261.9
+     - 223.8
+     - 304.4
+     - 262.3
      - 44.6
    * - TT
-     - 180.3
-     - 247.8
-     - 212.7
-     - 35.5
+     - 180.8
+     - 248.7
+     - 213.1
+     - 35.6
    * - FF
-     - 158.2
-     - 219.7
-     - 187.5
+     - 158.6
+     - 220.5
+     - 187.9
      - 31.0
 
 The specification allows 80 ps of skew and 350 ps of insertion, so that one chip tree serves 64 equal tiles. The own
-clock check (``make check-clocks``), which counts from a BUFx2 driving the pin as the constraints assume, reads 70.4
-ps of skew and 315.5 ps of insertion at SS on run 037, 59.8 and 256.0 ps at TT, and 54.9 and 225.8 ps at FF, so both
-are met (run 018: 136.4 ps and 531.0 ps at SS). Sign-off reads the port registers within 33.1 ps of their mean at SS
+clock check (``make check-clocks``), which counts from a BUFx2 driving the pin as the constraints assume, reads 70.8
+ps of skew and 316.4 ps of insertion at SS on run 038, 60.2 and 256.9 ps at TT, and 55.4 and 226.7 ps at FF, so both
+are met (run 018: 136.4 ps and 531.0 ps at SS). Sign-off reads the port registers within 33.0 ps of their mean at SS
 (limit 45.5 ps). Take the chip's balancing from
-run 037's views. Every tile has the same insertion and
+run 038's views. Every tile has the same insertion and
 each halo link joins two tiles, so the chip's tree must reach the 64 ``clk`` pins at one time within its own skew
 budget. It must clock the particle engine's and the router's port registers the mean arrival above after the tile's
-pin (261.9 ps at SS, 187.5 ps at FF, from run 037's views), and the APB master's registers likewise for ``pclk``.
+pin (262.3 ps at SS, 187.9 ps at FF, from run 038's views), and the APB master's registers likewise for ``pclk``.
 
 Resets
 ------
