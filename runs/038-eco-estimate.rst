@@ -117,7 +117,8 @@ The build
 ---------
 
 A clean clone of commit 8381afa, with a copy of run 037's build folder up to detailed routing, ran ``make
-flow-final``, 8 threads. The content keys of every stage up to detailed routing matched, so make kept them, and the
+flow-final``, 8 threads. A first try at commit 53c4907 had been stopped early in its routing, once its figures showed
+the hold endpoint above; its rounds match the ones below up to the third. The content keys of every stage up to detailed routing matched, so make kept them, and the
 ECO ran from its start. Its rounds, from ``5_4_eco.rpt``::
 
     5_route flow       setup   -113.7 ps at SS, TNS  -5634.1 ps,   254 endpoints
