@@ -184,16 +184,17 @@ export DETAILED_ROUTE_END_ITERATION = 5
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # ECO on the routed database (eco_repair.tcl)
-# Detailed routing of the ECO ends with its pass 1, which routes the nets that the ECO opened. In run 031 pass 2
-# stopped three times on scan pins without access (DRT-1231), on nets that the ECO had left routed, each restart
-# from pass 0 in the same session left more markers (12,515, 25,032 and 37,534 after pass 1), and the stage failed.
-# Each attempt now routes in a session of its own (eco_route.tcl).
-export YEE_ECO_ROUTE_END_ITERATION = 1
-# Clean-up passes on the ECO's routed database (eco_route.tcl) end with pass 9. With every net routed, passes 0 to 2
-# leave the wires alone (about 19 minutes each on 8 threads), and passes 3 to 9 repair at the markers with the costs
-# of the stage of detailed routing, one pass for each offset of the 7-gcell window. On run 035's ECO database passes
-# 3, 4 and 5 took its 3,635 markers to 2,342, 2,089 and 1,979, with the M2 shorts from 409 to 17 and the M4 shorts
-# from 388 to 136; most of those left are on M6 (run 036 record).
+# Detailed routing of the ECO ends with its pass 9, as the clean-up passes did. Passes 0 to 2 route the nets that the
+# ECO opened, and passes 3 to 9 repair at the markers with the costs of the stage of detailed routing, one pass for
+# each offset of the 7-gcell window. Each attempt routes in a session of its own (eco_route.tcl): in run 031 pass 2
+# stopped three times on scan pins without access (DRT-1231), and each restart in the same session counted the
+# markers of the ones before it again (12,515, 25,032 and 37,534 after pass 1).
+export YEE_ECO_ROUTE_END_ITERATION = 9
+# Clean-up passes on the ECO's routed database (eco_route.tcl, FLOW_ECO_CLEAN=1 in flow.mk) end with pass 9. With every
+# net routed, passes 0 to 2 leave the wires alone (about 19 minutes each on 8 threads; run 038's clean-up counted
+# 3,122 markers after both pass 0 and pass 1), and passes 3 to 9 repair at the markers. On run 035's ECO database
+# passes 3, 4 and 5 took its 3,635 markers to 2,342, 2,089 and 1,979, with the M2 shorts from 409 to 17 and the M4
+# shorts from 388 to 136; most of those left are on M6 (run 036 record).
 export YEE_ECO_CLEAN_END_ITERATION = 9
 
 # final report

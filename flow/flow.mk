@@ -171,9 +171,11 @@ $(FLOW_STAMPS)/eco.done: $(FLOW_STAMPS)/eco.key
 
 # Clean-up passes of the router on the ECO's routed database (eco_route.tcl), then the timing of both modes on its
 # extraction. Its lines go to 5_4_eco.rpt after the ECO's own.
-# FLOW_ECO_CLEAN=0 leaves the clean-up passes out, and the final stage takes the ECO's routed database as it stands.
-# Run 038 was finished so, after its clean-up stopped on DRT-1231 in pass 2 of two attempts (run 038 record).
-FLOW_ECO_CLEAN ?= 1
+# The ECO's own routing runs to the same last pass (YEE_ECO_ROUTE_END_ITERATION), so the clean-up passes are left out
+# by default (FLOW_ECO_CLEAN=0) and the final stage takes the ECO's routed database as it stands. In a session of
+# their own the clean-up's passes 0 to 2 leave the wires alone, and run 038's stopped on DRT-1231 in pass 2 of both
+# attempts. FLOW_ECO_CLEAN=1 runs them.
+FLOW_ECO_CLEAN ?= 0
 
 $(FLOW_STAMPS)/clean.key: FORCE | $(FLOW_STAMPS)/eco.done
 	$(call flow_key,$(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_4_eco.sdc flow/constraints/yee_tile_func.sdc \

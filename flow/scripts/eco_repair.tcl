@@ -349,6 +349,7 @@ proc hold_buffers {round} {
 hold_buffers round1
 
 set moved [legalize round1 [changed_cells round1]]
+set all_moved $moved
 set dirty [changed_nets $moved]
 set unrouted [unroute $block [dict keys $dirty]]
 note "routing            [dict size $dirty] nets changed ($unrouted had wires)"
@@ -373,6 +374,7 @@ foreach {kind margin} [list -setup $::env(SETUP_SLACK_MARGIN) -hold $::env(HOLD_
 }
 hold_buffers round2
 set moved [legalize round2 [changed_cells round2]]
+set all_moved [dict merge $all_moved $moved]
 set dirty2 [changed_nets $moved]
 set unrouted [unroute $block [dict keys $dirty2]]
 note "routing            [dict size $dirty2] nets changed ($unrouted had wires)"
@@ -387,6 +389,7 @@ figures "round2 placed"
 snapshot
 if {[hold_buffers round3]} {
     set moved [legalize round3 [changed_cells round3]]
+    set all_moved [dict merge $all_moved $moved]
     set dirty3 [changed_nets $moved]
     set unrouted [unroute $block [dict keys $dirty3]]
     note "routing            [dict size $dirty3] nets changed ($unrouted had wires)"
@@ -394,6 +397,59 @@ if {[hold_buffers round3]} {
     changed_parasitics [dict keys $dirty]
     figures "round3 placed"
 }
+
+# memory pins beside the ECO's cells
+# Run 038's clean-up stopped twice on DRT-1231 at u_ram_ey1's rd_out[100] and then rd_out[101], pins whose nets the ECO
+# had left routed; three buffers of the ECO's first round stood 1.25 um from them. Pin access had found an access
+# point on every memory pin in that session (its log: no macro pin without one), and rd_out[100], unrouted for the
+# second attempt, was routed in it. So each routed net on a memory pin within 3 um of a cell that the ECO added,
+# resized or moved is routed again with the changed nets.
+proc memory_pin_nets {cells} {
+    global block
+    set reach [expr {3 * [$block getDbUnitsPerMicron]}]
+    set memories {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            lappend memories $inst
+        }
+    }
+    set nets {}
+    foreach name $cells {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL" || [[$inst getMaster] isBlock]} {
+            continue
+        }
+        set box [$inst getBBox]
+        set x0 [expr {[$box xMin] - $reach}]
+        set y0 [expr {[$box yMin] - $reach}]
+        set x1 [expr {[$box xMax] + $reach}]
+        set y1 [expr {[$box yMax] + $reach}]
+        foreach memory $memories {
+            set outline [$memory getBBox]
+            if {[$outline xMax] < $x0 || [$outline xMin] > $x1 || [$outline yMax] < $y0 || [$outline yMin] > $y1} {
+                continue
+            }
+            foreach iterm [$memory getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} {
+                    continue
+                }
+                set pin [$iterm getBBox]
+                if {[$pin xMax] < $x0 || [$pin xMin] > $x1 || [$pin yMax] < $y0 || [$pin yMin] > $y1} {
+                    continue
+                }
+                dict set nets [$net getName] 1
+            }
+        }
+    }
+    return [dict keys $nets]
+}
+set beside [memory_pin_nets [dict keys $all_moved]]
+set unrouted [unroute $block $beside]
+foreach name $beside {
+    dict set dirty $name 1
+}
+note "routing            [llength $beside] nets on memory pins within 3 um of the ECO's cells ($unrouted had wires)"
 box_guides [dict keys $dirty]
 
 set open 0

@@ -7,8 +7,9 @@
 # YEE_ROUTE_ATTEMPT 1, 2 or 3
 #
 # The router can stop with DRT-1231 (a pin without an access point) on a net that the repair did not touch, next to a
-# cell that moved in beside it. The nets of the pins that it names then lose their wires, the database is written as
-# <stage>_retry<attempt>.odb, and the session ends; the next attempt routes that database in a new session (flow.mk).
+# cell that moved in beside it. The nets of the pins that it names, and of the pins beside them, then lose their
+# wires, the database is written as <stage>_retry<attempt>.odb, and the session ends; the next attempt routes that
+# database in a new session (flow.mk).
 # A second detailed_route in one session counts the first one's markers again: run 037's clean-up counted 2,871
 # markers on the ECO's database in its first attempt and 5,745 on the same wires, less one net, in its second, and run
 # 031's ECO left 12,515, 25,032 and 37,534 markers after its first three attempts. Any other stop, a stop in the third
@@ -52,6 +53,27 @@ proc unroute {block names} {
     return $count
 }
 
+proc pin_neighbours {block inst iterm} {
+    set reach [expr {5 * [$block getDbUnitsPerMicron]}]
+    set pin [$iterm getBBox]
+    set nets {}
+    foreach other [$inst getITerms] {
+        set net [$other getNet]
+        if {$net eq "NULL" || [$net isSpecial]} {
+            continue
+        }
+        if {[[$inst getMaster] isBlock]} {
+            set box [$other getBBox]
+            if {[$box xMax] < [$pin xMin] - $reach || [$box xMin] > [$pin xMax] + $reach ||
+                    [$box yMax] < [$pin yMin] - $reach || [$box yMin] > [$pin yMax] + $reach} {
+                continue
+            }
+        }
+        lappend nets [$net getName]
+    }
+    return $nets
+}
+
 set open 0
 set unguided 0
 foreach net [$block getNets] {
@@ -84,16 +106,24 @@ if {[catch {tee -file $route_log [list detailed_route -output_drc $report -drout
             continue
         }
         set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
-        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+        if {$iterm eq "NULL"} {
+            continue
+        }
+        if {[$iterm getNet] ne "NULL"} {
             lappend nets [[$iterm getNet] getName]
         }
+        # The pins beside it lose their wires too: on a memory those within 5 um (run 038's clean-up stopped on
+        # rd_out[100], and with that net unrouted on rd_out[101]), on a standard cell all of the cell's pins.
+        lappend nets {*}[pin_neighbours $block $inst $iterm]
     }
     if {$attempt >= 3 || ![llength $nets]} {
         utl::error FLW 974 "$stage: detailed routing failed in attempt $attempt ($message)"
     }
-    set unrouted [unroute $block [lsort -unique $nets]]
+    set nets [lsort -unique $nets]
+    set unrouted [unroute $block $nets]
     write_db $::env(RESULTS_DIR)/${stage}_retry$attempt.odb
-    note "DRT-1231 on [llength [lsort -unique $nets]] nets, $unrouted of them had wires; routed again in a new session"
+    note "DRT-1231 on [expr {[llength $pins] / 2}] pins: [llength $nets] nets on them and beside them,\
+        $unrouted of them had wires; routed again in a new session"
     close $summary
     exit
 }

@@ -6,6 +6,22 @@
 # -448 ps at SS in sign-off).
 source $::env(YEE_ROOT)/flow/scripts/padding.tcl
 
+# wire capacitance of the estimate
+# With the platform's layer capacitances the global router's estimate read setup -4.3 ps at SS on run 038's
+# global-route database, while the extraction of the same netlist after detailed routing read -113.7 ps (run 038's
+# ECO report). The same estimate with each routing layer at 1.3 times the platform's capacitance read -114.9 ps; the
+# ECO measured that factor on run 037's extraction (eco_repair.tcl). Repair here sees the layers so.
+set input [open $::env(PLATFORM_DIR)/setRC.tcl]
+set layers [regexp -all -inline -line {^set_layer_rc -layer (M\d+) -resistance (\S+) -capacitance (\S+)$} [read $input]]
+close $input
+if {![llength $layers]} {
+    utl::error FLW 977 "no routing layer in the platform's setRC.tcl"
+}
+foreach {line layer resistance capacitance} $layers {
+    set_layer_rc -layer $layer -resistance $resistance -capacitance [expr {1.3 * $capacitance}]
+}
+puts "yee_tile: estimate: [expr {[llength $layers] / 4}] routing layers at 1.3 times the platform's capacitance"
+
 proc report_stage {name} {
     estimate_parasitics -global_routing
     set report [file join $::env(REPORTS_DIR) grt_electrical_$name.rpt]
