@@ -111,14 +111,27 @@ set resistance_aware {}
 if {[env_var_equals ENABLE_RESISTANCE_AWARE 1]} {
     set resistance_aware -resistance_aware
 }
+# The incremental router can stop with GRT-0183 (heap underflow in its 3D maze search), which the installed
+# OpenROAD treats as fatal: run 041's first try stopped so after the hold round, on net _000935_. The whole design is
+# then routed again with the stage's own arguments.
+proc end_incremental {name resistance_aware} {
+    set report $::env(REPORTS_DIR)/congestion_$name.rpt
+    if {[catch {global_route -end_incremental {*}$resistance_aware -congestion_report_file $report} message]} {
+        if {![string match *GRT-0183* $message]} {
+            error $message
+        }
+        puts "yee_tile: $name: the incremental global route stopped ($message), the whole design is routed again"
+        global_route -congestion_report_file $report {*}$::env(GLOBAL_ROUTE_ARGS) {*}$resistance_aware
+    }
+}
+
 foreach round {1 2} {
     estimate_parasitics -global_routing
     repair_design_helper
     repair_timing_helper -setup
     global_route -start_incremental
     legalize round$round
-    global_route -end_incremental {*}$resistance_aware \
-        -congestion_report_file $::env(REPORTS_DIR)/congestion_repair$round.rpt
+    end_incremental repair$round $resistance_aware
     report_stage round$round
     trunk_guides round$round
 }
@@ -165,8 +178,7 @@ puts "yee_tile: hold: [expr {[llength [[ord::get_db_block] getInsts]] - $cells_b
     $delayed buffers in front of [llength $short] endpoints that it left"
 global_route -start_incremental
 legalize hold
-global_route -end_incremental {*}$resistance_aware \
-    -congestion_report_file $::env(REPORTS_DIR)/congestion_hold.rpt
+end_incremental hold $resistance_aware
 report_stage hold
 trunk_guides hold
 puts "yee_tile: hold: [hold_short $hold_margin] endpoints under the $hold_margin ps margin after repair"
