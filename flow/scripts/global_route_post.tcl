@@ -6,22 +6,6 @@
 # -448 ps at SS in sign-off).
 source $::env(YEE_ROOT)/flow/scripts/padding.tcl
 
-# wire capacitance of the estimate
-# With the platform's layer capacitances the global router's estimate read setup -4.3 ps at SS on run 038's
-# global-route database, while the extraction of the same netlist after detailed routing read -113.7 ps (run 038's
-# ECO report). The same estimate with each routing layer at 1.3 times the platform's capacitance read -114.9 ps; the
-# ECO measured that factor on run 037's extraction (eco_repair.tcl). Repair here sees the layers so.
-set input [open $::env(PLATFORM_DIR)/setRC.tcl]
-set layers [regexp -all -inline -line {^set_layer_rc -layer (M\d+) -resistance (\S+) -capacitance (\S+)$} [read $input]]
-close $input
-if {![llength $layers]} {
-    utl::error FLW 977 "no routing layer in the platform's setRC.tcl"
-}
-foreach {line layer resistance capacitance} $layers {
-    set_layer_rc -layer $layer -resistance $resistance -capacitance [expr {1.3 * $capacitance}]
-}
-puts "yee_tile: estimate: [expr {[llength $layers] / 4}] routing layers at 1.3 times the platform's capacitance"
-
 proc report_stage {name} {
     estimate_parasitics -global_routing
     set report [file join $::env(REPORTS_DIR) grt_electrical_$name.rpt]
@@ -111,27 +95,14 @@ set resistance_aware {}
 if {[env_var_equals ENABLE_RESISTANCE_AWARE 1]} {
     set resistance_aware -resistance_aware
 }
-# The incremental router can stop with GRT-0183 (heap underflow in its 3D maze search), which the installed
-# OpenROAD treats as fatal: run 041's first try stopped so after the hold round, on net _000935_. The whole design is
-# then routed again with the stage's own arguments.
-proc end_incremental {name resistance_aware} {
-    set report $::env(REPORTS_DIR)/congestion_$name.rpt
-    if {[catch {global_route -end_incremental {*}$resistance_aware -congestion_report_file $report} message]} {
-        if {![string match *GRT-0183* $message]} {
-            error $message
-        }
-        puts "yee_tile: $name: the incremental global route stopped ($message), the whole design is routed again"
-        global_route -congestion_report_file $report {*}$::env(GLOBAL_ROUTE_ARGS) {*}$resistance_aware
-    }
-}
-
 foreach round {1 2} {
     estimate_parasitics -global_routing
     repair_design_helper
     repair_timing_helper -setup
     global_route -start_incremental
     legalize round$round
-    end_incremental repair$round $resistance_aware
+    global_route -end_incremental {*}$resistance_aware \
+        -congestion_report_file $::env(REPORTS_DIR)/congestion_repair$round.rpt
     report_stage round$round
     trunk_guides round$round
 }
@@ -178,7 +149,8 @@ puts "yee_tile: hold: [expr {[llength [[ord::get_db_block] getInsts]] - $cells_b
     $delayed buffers in front of [llength $short] endpoints that it left"
 global_route -start_incremental
 legalize hold
-end_incremental hold $resistance_aware
+global_route -end_incremental {*}$resistance_aware \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_hold.rpt
 report_stage hold
 trunk_guides hold
 puts "yee_tile: hold: [hold_short $hold_margin] endpoints under the $hold_margin ps margin after repair"
