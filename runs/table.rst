@@ -28,7 +28,10 @@ extraction after the clean-up passes, and their router markers, as 036 does; its
 in the same session, which counts the first one's markers again, and the same database counts 783 in a session of its
 own (run 038 record). Run 038 keeps run 037's stages up to detailed routing and gives the same figures after its own
 ECO, whose clean-up passes were left out. Run 039 routes the clock nets alone on run 037's clock-tree database as 029
-does, with the middle-track plan; its DRC is the router's count after pass 3.
+does, with the middle-track plan; its DRC is the router's count after pass 3. Run 040 keeps run 037's stages up to
+global routing and gives the timing on the extraction after its ECO, whose own routing runs to pass 9, and that
+routing's markers. Run 041 starts global routing again from run 037's clock-tree database and stopped in it, so it has
+no figures.
 
 ===  =============================================  ==============  ========  ========  =========  ========  =======  ===============
 run  what it decided                                stage reached   WNS (ps)  TNS (ns)  hold (ps)  overflow  DRC      cell area (um2)
@@ -72,4 +75,6 @@ run  what it decided                                stage reached   WNS (ps)  TN
 037  kit M6 grid, stepped stacks; RTL fixes         GDS             -68.0     -2.58     -0.6       0         3,656    n/a
 038  ECO estimate, own-session routing              GDS             -57.3     -0.99     +3.2       0         3,194    n/a
 039  trunk plan on the middle M6 tracks             trunk alone     n/a       n/a       n/a        n/a       22       n/a
+040  middle-track trunk routed; ECO to pass 9       GDS             -42.2     -0.85     -1.0       0         1,079    n/a
+041  estimate at 1.3 times the wire capacitance     global route    n/a       n/a       n/a        n/a       n/a      n/a
 ===  =============================================  ==============  ========  ========  =========  ========  =======  ===============
