@@ -58,7 +58,7 @@ The memory pins within 3 um of the ECO's cells came to 1,985 nets, far more than
 in, on DRT-1231 at the ``SE`` pin of ``u_halo_out.u_z_queue.g_entry[7].g_gated.stored[30]`` (scan enable net
 ``fanout_9_bin_73_group_2_net``); no cell within 3 um of that flop was added, resized or moved by the ECO
 (``5_4_eco_repaired.odb`` against ``5_route.odb``), so that stop does not fit the neighbour account of run 038's
-stops. The second attempt ran passes 0 to 9 in 79 minutes: 57,763, 3,875, 2,419, 1,583, 1,466, 1,360, 1,294, 1,192,
+stops. The second attempt ran passes 0 to 9 in 76 minutes: 57,763, 3,875, 2,419, 1,583, 1,466, 1,360, 1,294, 1,192,
 1,135 and 1,079 markers. Passes 3 to 9 took 2,419 to 1,079, where run 035's clean-up passes 3 to 5 had taken 3,635 to
 1,979 in a session of their own.
 
