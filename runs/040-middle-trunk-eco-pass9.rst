@@ -73,8 +73,8 @@ In the same clone, ``make signoff-run SIGNOFF_ARGS=--record``, ``make views``, `
 checks-bad`` ran side by side on the final database (closing lines in ``runs/040-signoff.txt``). The sign-off run
 ends in SIGNOFF OPEN with 22 checks passed; routing, DRC, LVS, slack and electrical fail, each on the open-item list,
 whose texts were still run 038's at the time. Its lock check had nothing to compare in the clone. The record check
-wrote the run's figures to ``runs/signoff.csv``. ``make views`` wrote the slow and typical views, each passing its
-model check; the fast corner had not ended when the build was recorded.
+wrote the run's figures to ``runs/signoff.csv``. ``make views`` wrote the slow, typical and fast views, and all six
+(setup and hold for each corner) passed the model check.
 
 =================================  ====================  ====================  ====================
 sign-off and own checks            run 036               run 038               run 040
